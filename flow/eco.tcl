@@ -91,12 +91,17 @@ figure eco_nets_rerouted $rerouted
 global_route -end_incremental \
   -congestion_report_file $flow_build/reports/congestion_eco.rpt
 
+# A repair that changed nothing leaves the routing as it was, so the
+# router's half-hour pass over the whole block is skipped.
 set_routing_layers -signal M2-M7 -clock M4-M6
 set drc_report $flow_build/reports/5_5_eco_drc.rpt
-detailed_route \
-  -output_drc $drc_report \
-  -drc_report_iter_step 5 \
-  -verbose 1
+file delete $drc_report
+if {$rerouted > 0} {
+  detailed_route \
+    -output_drc $drc_report \
+    -drc_report_iter_step 5 \
+    -verbose 1
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

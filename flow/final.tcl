@@ -5,6 +5,15 @@ load_stage $flow_build/5_5_eco.odb constraints/func.sdc
 
 set block [ord::get_db_block]
 
+# Verilog keeps cells and nets in one namespace. The SRAMs' tie cells carry
+# their nets' names, which a netlist reader then takes for the cell, so such
+# cells get a suffix.
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_cell
+  }
+}
+
 # Database and DEF are written before extraction, which drops the router's
 # patches from the block.
 save_stage $flow_build/final.odb
