@@ -75,10 +75,21 @@ global router's estimate after it.
      - not run
      - 17,184 um2 (56%); 93,843 cells synthesized
 
+   * - 07
+     - e660af9 (flow of 0c6e49c up to detailed routing)
+     - detailed route (in progress, see its record)
+     - +0.3 (global route)
+     - 0
+     - -5.8 ps at FF (global route)
+     - 0
+     - 31,107 after the router's first pass, 3,887 after its second
+     - 17,974 um2 (59%) after global routing
+
 Run 06 is the first placement with the padded cells, the split tie nets and
 synthesis without inferred memories; it has no record of its own beyond these
 lines, from the CI log: global placement -15.2 ps, detailed placement +0.9 ps,
 floorplan utilization 52.1%, chains as in run 04.
 
 Records: ``01-first-placement.rst``, ``02-timing-round.rst``,
-``03-second-timing-round.rst``, ``04-first-route.rst``, ``05-route-m2.rst``.
+``03-second-timing-round.rst``, ``04-first-route.rst``, ``05-route-m2.rst``,
+``07-full-pass.rst``.

@@ -1,0 +1,58 @@
+Run 07: the whole flow with padded cells, split ties and the new synthesis
+=========================================================================
+
+Run 07 is the first run of the whole back end from a fresh synthesis: the
+flow of commit 0c6e49c (synthesis without inferred memories, one site of
+padding beside every cell, one tie cell per SRAM's wmask pins) through
+detailed routing, with the final stage and ECO of commit e660af9. It ran in
+an empty build folder, detailed routing on 12 threads.
+
+==================================  ==============  ==============
+figure                              runs 04, 05     run 07
+==================================  ==============  ==============
+cells after synthesis               93,756          93,843
+utilization at floorplan            52.0%           52.1%
+WNS after detailed placement        +8.5 ps         +0.9 ps
+clock buffers                       2,207           2,275
+WNS / hold after post-tree repair   -0.4 / +3.5 ps  +1.1 / +0.7 ps
+hold buffers after the tree         not read        2,036
+shift-mode hold                     +5.4 ps         +5.0 ps
+WNS / TNS after global routing      -2.9 / -3.5 ps  +0.3 / 0 ps
+hold after global routing (FF)      +2.2 ps         -5.8 ps
+overflow                            0               0
+fill / decap cells                  59,784 / 64,621 92,387 / 66,314
+router's first pass                 44 min          41 min
+violations after the first pass     31,146          31,107
+violations after the second pass    not reached     3,887
+==================================  ==============  ==============
+
+Runs 04 and 05 share everything up to the tree; run 05's figures are those
+from global routing on. The padding does not change the router's first pass, which leaves the same
+count of violations, two thirds on M2. Its second pass (57 minutes, 37 GB at
+its peak) brings them down to 3,887, where run 05 was still above 22,000 at
+40% of that pass:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0     97      0     30      0
+   EOL                  0    220      0     46      0     43      0      1
+   Metal Spacing       97     64      0    516      0     82      0     14
+   Recheck              7    532      0    393      0     49      0      0
+   Short                0    108      4     97      0     44      0      1
+   eolKeepOut           0   1068      0    166      0    181      0      9
+
+Sign-off's logic checks on the filled database (before detailed routing)
+first stopped on the netlist that the layout gives: each SRAM's tie cell
+carries its net's name, and Verilog keeps cells and nets in one namespace
+(``Failed to detect width for identifier \wmask_tie_0``). With the cells
+renamed, as the final stage now does, structure, equiv, crossings, gatesim
+(18 of 18) and rtl (7 of 7) pass on that database, and size, placement,
+macros and grid pass on it as it stands.
+
+The clock report on the repaired tree (TT, placement parasitics) gives
+264.5 to 353.4 ps at the clk registers, a spread of 88.8 ps, and one register
+44.8 ps from the mean arrival, 0.4 ps above the project's budget of 44.4 ps.
+
+Not run yet when this record was written: the rest of detailed routing, the
+ECO, extraction, the final timing, GDS, views and the whole sign-off run.
