@@ -21,16 +21,6 @@ if {[file exists $drc_report]} {
 }
 figure route_violations $violations
 
-set wire_length 0.0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set wire_length [expr {$wire_length + [um [$wire getLength]]}]
-  }
-}
-figure wire_length_um [format %.0f $wire_length]
-
 # A routed database with violations is kept under another name, so that
 # make does not take it for a finished stage.
 if {$violations > 0} {
