@@ -38,6 +38,13 @@ set ::clock_tree_built 1
 read_sdc_strict constraints/func.sdc
 slack_figures routed
 
+# Met at both corners: the routed database goes on as it is
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  figure eco_changes none
+  save_stage $flow_build/5_5_eco.odb
+  exit
+}
+
 set before [net_pins $block]
 set masters {}
 foreach inst [$block getInsts] {
