@@ -50,9 +50,49 @@ renamed, as the final stage now does, structure, equiv, crossings, gatesim
 (18 of 18) and rtl (7 of 7) pass on that database, and size, placement,
 macros and grid pass on it as it stands.
 
-The clock report on the repaired tree (TT, placement parasitics) gives
-264.5 to 353.4 ps at the clk registers, a spread of 88.8 ps, and one register
-44.8 ps from the mean arrival, 0.4 ps above the project's budget of 44.4 ps.
+The router then went on to zero violations: about 1,100 were left halfway
+through its fourth pass and 21 halfway through the next, and it reported
+zero 3 hours and 2 minutes after it started. The stage then stopped on its
+own script before the database was saved: a wire-length figure read
+``dbWire getLength``, which returns a pointer in Tcl (``expected
+floating-point number but got "_500cf47dda550000_p_uint64_t"``). Nothing of
+the routing was kept. Commit 9796281 drops that figure (the router's log
+gives the wire length), and the stage was started again on the same filled
+database with the same 12 threads, so it should repeat the same passes.
 
-Not run yet when this record was written: the rest of detailed routing, the
+Clock tree
+----------
+
+The clock report on the repaired tree (TT, placement parasitics) gives
+264.5 to 353.4 ps at the 17,115 clk registers, a spread of 88.8 ps, and one
+register 44.8 ps from the mean arrival, 0.4 ps above the project's budget of
+44.4 ps. Grouped by the clock gate above them, the arrivals show where the
+spread comes from:
+
+========================================  ==============  =======  ==============  =======
+registers below                           registers       depth    mean (ps)       latest
+========================================  ==============  =======  ==============  =======
+no gate                                   2,312           11       314.6           338.4
+fetcher gate                              1,799           8 to 9   308.6           326.3
+footprint gate                            2,228           8 to 9   303.3           332.6
+lane gates (2)                            1,742 to 1,772  9        300.8 to 303.6  319.5
+filter gates (4)                          349 each        9 to 10  298.6 to 319.0  345.7
+pixel queue entry gates (15)              131 each        10, 11   297.6 to 328.0  332.3
+address load gates (2)                    114 each        10       313.4, 331.2    353.4
+pending coefficient gates                 24 each         11, 12   303.6 to 349.1  351.0
+========================================  ==============  =======  ==============  =======
+
+The large gated groups sit two or three levels above the free registers and
+arrive early. The small groups behind the transform port's coefficient gates
+and the address load gates sit at depth 11 or 12, three levels below the
+large groups, and arrive late (one coefficient group at 343 to 351 ps).
+Hanging the late small groups' gates one level up the tree (93 moves over
+three rounds), tried on this database in a scratch session, brought the worst
+deviation from 44.8 to 42.7 ps. The earliest register (below the footprint
+gate, 264.5 ps) then sets it, and one of the rounds made the latest register
+later, because the higher nets lie further from the gates. The next step is
+to build the tree with its levels balanced across the gates, and to place
+the small gates' subtrees by their registers.
+
+Not run yet when this record was written: the repeated detailed route, the
 ECO, extraction, the final timing, GDS, views and the whole sign-off run.
