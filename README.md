@@ -9,32 +9,36 @@ ten SRAM macros, clocked at the panel pixel rate of 1.125 GHz (888 ps, SS
 
 ![placed layout, run 03](runs/placed.png)
 
-The design is **not signed off**. The RTL is frozen (see below). Runs 04 and
-05 took it through scan chains, the clock tree, timing repair and global
-routing with no overflow; detailed routing did not converge within a working
-session and was stopped in both, so there is no routed layout, GDS or whole
-`signoff run` yet. Figures come from the runs named in the table: the flow of
-commits dbea095 (run 04) and a7699b6 (run 05) on the RTL of commit 1e7f4fe
-(see [runs/](runs/runs.rst)), and the function checks of commit 287db43.
+The design is **not signed off**. The RTL is frozen (see below). Run 07
+took a fresh synthesis through scan chains, the clock tree, timing repair,
+global routing with no overflow and fill, and its detailed routing reached
+zero violations after 3 hours; the stage then stopped on an error in its own
+script before the database was saved, so there is still no routed layout,
+GDS or whole `signoff run`. The detailed routing stage has been fixed and is
+being run again. Figures come from the runs named in the table (see
+[runs/](runs/runs.rst)): run 07 is the flow of commit 0c6e49c up to detailed
+routing on the RTL of commit 1e7f4fe, runs 04 and 05 the flow of commits
+dbea095 and a7699b6; the function checks are those of commit 287db43.
 
 | target (the specification's) | measured | from |
 |---|---|---|
-| core clock 888 ps at SS, setup | WNS -2.9 ps, TNS -3.5 ps after global routing (router's parasitics); -0.4 ps after the tree | run 05, run 04 |
-| hold at FF, 8 ps | +2.2 ps after global routing; +3.5 ps after the tree | run 05, run 04 |
+| core clock 888 ps at SS, setup | WNS +0.3 ps, TNS 0 after global routing (router's parasitics); +1.1 ps after the tree | run 07 |
+| hold at FF, 8 ps | -5.8 ps (TNS -21.8 ps) after global routing, for the ECO to repair; +0.7 ps after the tree, also at the SRAM pins | run 07 |
 | ring clock 10 ns, asynchronous | met with over 5 ns of margin | run 04 |
-| modes func and shift | both timed; shift hold +5.4 ps, shift setup +5.1 ns after the tree | run 04 |
-| full scan and clock gating | 17,904 scan flops in 8 chains (7 x 2,443 or 2,444 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the stitched netlist | run 04 |
-| port budgets (445, 355, 490, 4000 ps) | in the SDC with `at_mean_arrival`, picked again after the tree | run 04 |
-| outline 1.5:1, 52% starting utilization | die 219.9 x 146.6 um (32,246 um2), 52.0% at floorplan, 58.9% after global routing | run 04 |
-| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI | run 04 |
-| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,436 tracks (33.5%) | run 04 |
-| M1 to M7 signals, M8 and M9 power | global routing on M2 to M7 (M7 1% used), grid to M9 | run 04 |
+| modes func and shift | both timed; shift hold +5.0 ps, shift setup +5.07 ns after the tree | run 07 |
+| full scan and clock gating | 17,904 scan flops in 8 chains (7 x 2,443 or 2,444 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the stitched netlist | run 07 (chains), run 04 (simulation) |
+| port budgets (445, 355, 490, 4000 ps) | in the SDC with `at_mean_arrival`, picked again after the tree | run 07 |
+| outline 1.5:1, 52% starting utilization | die 219.9 x 146.6 um (32,246 um2), 52.1% at floorplan, 59% after global routing (17,974 um2 of cells and macros) | run 07 |
+| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI | run 07 |
+| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,436 tracks (33.5%) | run 07 |
+| M1 to M7 signals, M8 and M9 power | routing on M2 to M7, grid to M9 | run 07 |
 | Vt mix: SLVT at most 25%, RVT at least 35% | SLVT 4.5%, LVT 25.3%, RVT 70.1% after global routing | run 04 |
+| clock tree (own budget: every register within 5% of the period of the mean arrival) | TT, placement parasitics: 264.5 to 353.4 ps, one register 44.8 ps from the mean against 44.4 ps | run 07 |
 | static IR drop within 3% per rail | not run (needs the routed layout) | |
 | slice within 32,500 cycles on the workload set | 30,836 (read latency 64); 32,291 with latency 128 in a local variant of the workload case | bench, 287db43 |
 | slice start to first filtered pixel at most 26 cycles | 25 | bench, 287db43 |
-| about 50,000 cells (limit file: 100,000) | 93,756 synthesized (estimate of the plan: 46,000) | run 04 |
-| sign-off | lock, design, bench, coverage (99% of lines, 98% of branches) and mutants (27 of 30, control 19 of 20) pass; before routing, placement, macros, grid, gatesim, equiv, structure and crossings pass on run 04's filled database, and rtl passes on a fresh netlist of commit 0c6e49c; the rest needs the routed layout | signoff, 287db43 and run 04 |
+| about 50,000 cells (limit file: 100,000) | 93,843 synthesized (estimate of the plan: 46,000) | run 07 |
+| sign-off | lock, design, bench, coverage (99% of lines, 98% of branches) and mutants (27 of 30, control 19 of 20) pass; on run 07's filled database before detailed routing, size, placement, macros, grid, structure, equiv, crossings, gatesim (18 of 18) and rtl (7 of 7) pass, the last five with the tie cells renamed as the final stage does; the rest needs the routed layout | signoff, 287db43 and run 07 |
 
 ## RTL freeze
 
@@ -86,21 +90,20 @@ routing takes 12 threads and more than 30 GB of memory.
 
 ## Open
 
-- Detailed routing has not converged: 35,342 violations after the router's
-  first pass in run 04 and 31,146 in run 05 (M2 kept freer), two thirds on M2.
-  The next full run keeps one site free beside every cell and splits the
-  670-pin tie-high net by SRAM; both were tried through detailed placement
-  only. GDS, the hand-off views, the timing ECO stage (`flow/eco.tcl`) and the
-  whole sign-off run follow the route; their targets exist but have not been
-  built.
-- Timing after global routing: setup -2.9 ps (run 05). The clock
-  tree spreads the clk registers over 96 ps at TT, above the project's budget
-  of 44 ps from the mean, because gated branches with widely spread registers
-  arrive late.
-- Sign-off's rtl check failed on run 04's netlist because synthesis renamed
-  the pixel queue's info flops as a memory. Commit 0c6e49c keeps them as flops
-  and lists the reciprocal's merged seed registers; the check then passes on
-  a fresh netlist, but no layout has been built from that synthesis yet.
+- No routed database yet. Run 07's detailed routing reached zero violations
+  (31,107 after the router's first pass, 3,887 after its second, 3 hours in
+  all on 12 threads) and the stage then stopped on its wire-length figure
+  before saving; the stage is fixed and runs again. GDS, the hand-off views,
+  the timing ECO stage (`flow/eco.tcl`, not yet run on a routed database) and
+  the whole sign-off run follow the route; their targets exist. The views'
+  scripts were run once on an unrouted database without parasitics.
+- Hold after global routing is -5.8 ps at FF; the ECO stage repairs hold on
+  the extracted parasitics.
+- The clock tree puts one register 44.8 ps from the mean arrival at TT, over
+  the project's 44.4 ps budget: small gated groups (the transform port's
+  coefficient registers, the address load registers) sit three levels below
+  the large gated groups. Balancing the levels across the gates is the next
+  step (run 07's record has the arrivals by gate).
 - Synthesis merges the four write-data register sets of the texel banks (one
   a facing pair in the RTL) into one set that drives all eight banks, which
   the floorplan did not plan for. Found by reading the netlist; not yet
