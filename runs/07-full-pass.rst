@@ -90,9 +90,24 @@ Hanging the late small groups' gates one level up the tree (93 moves over
 three rounds), tried on this database in a scratch session, brought the worst
 deviation from 44.8 to 42.7 ps. The earliest register (below the footprint
 gate, 264.5 ps) then sets it, and one of the rounds made the latest register
-later, because the higher nets lie further from the gates. The next step is
-to build the tree with its levels balanced across the gates, and to place
-the small gates' subtrees by their registers.
+later, because the higher nets lie further from the gates. Two more trials
+in scratch sessions, from the tree before repair:
+
+- The tree builder's level balancing (``-balance_levels``) built the same
+  tree, to the buffer count and the slack.
+- The 41 gates with at most 40 registers were made to drive their registers
+  directly, without the builder's subtree (330 buffers and dummy loads
+  removed). With the gate kept at ICGx2 (RVT) those registers arrived up to
+  389 ps; with ICGx4 (LVT) the latest coefficient register moved from 351.0
+  to 334.9 ps, and the worst deviation stayed at 45 ps, set by the lane-1
+  address load gate (114 registers, latest 353.4 ps) and the earliest
+  footprint registers (264.5 ps).
+
+So the small gates can be brought in by driving them directly from a
+stronger gate, and the two remaining tails need their own fix: the address
+load gates' subtrees (built one level deeper than the lane gates beside
+them) and the early corner of the footprint gate's tree. None of this is in
+the flow yet.
 
 Not run yet when this record was written: the repeated detailed route, the
 ECO, extraction, the final timing, GDS, views and the whole sign-off run.
