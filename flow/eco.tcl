@@ -54,8 +54,10 @@ remove_fillers
 global_route -start_incremental
 
 # Setup first, then hold with the hold buffers free, as in the earlier
-# stages. Margins stay small: the routed parasitics are what sign-off reads.
-repair_timing -setup -repair_tns 100
+# stages. Setup repair only swaps and sizes cells here, because rebuffering
+# a routed net stops on its global route (RSZ-0074, found route to 1 pins).
+# Margins stay small: the routed parasitics are what sign-off reads.
+repair_timing -setup -repair_tns 100 -sequence "vt_swap,sizeup,swap"
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 repair_timing -hold -hold_margin 3
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
@@ -77,7 +79,16 @@ foreach inst [$block getInsts] {
   }
 }
 figure eco_cells_placed $placed
-detailed_placement
+# Where the new cells find no room between locked ones, the neighbours may
+# move too; their nets are rerouted with the rest below.
+if {[catch {detailed_placement} message]} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  figure eco_placement_with_neighbours [lindex [split $message \n] 0]
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
