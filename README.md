@@ -94,9 +94,11 @@ routing takes 12 threads and more than 30 GB of memory.
   (31,107 after the router's first pass, 3,887 after its second, 3 hours in
   all on 12 threads) and the stage then stopped on its wire-length figure
   before saving; the stage is fixed and runs again. GDS, the hand-off views,
-  the timing ECO stage (`flow/eco.tcl`, not yet run on a routed database) and
-  the whole sign-off run follow the route; their targets exist. The views'
-  scripts were run once on an unrouted database without parasitics.
+  the timing ECO stage (`flow/eco.tcl`) and the whole sign-off run follow the
+  route; their targets exist. The ECO stage has run only in a scratch session
+  on the platform's small routed example (21 hold buffers, zero violations
+  after rerouting), and the views' scripts once on an unrouted database
+  without parasitics.
 - Hold after global routing is -5.8 ps at FF; the ECO stage repairs hold on
   the extracted parasitics.
 - The clock tree puts one register 44.8 ps from the mean arrival at TT, over
