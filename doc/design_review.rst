@@ -44,7 +44,7 @@ Findings
      - Narrow bands (6 um of every 18 um) across the width with M7 straps
        between them.
      - the floorplan check on the placed database (CI); IR drop per rail at
-       sign-off, not run yet since no routed layout exists (run 04)
+       sign-off, not run yet since no routed layout exists (run 07)
    * - R4
      - rst_n with 60 reads outstanding and a write burst 3 of 8 beats in leaves
        stale R beats and a misaligned write link after release.
@@ -67,7 +67,8 @@ Findings
      - Gate enable = unit enable OR reset OR test_mode; the synchronized reset
        lasts at least two cycles.
      - the four-state simulation; gate-level runs from random and all-ones
-       starts (sign-off's gatesim, passed on the placed netlist of run 04)
+       starts (sign-off's gatesim, passed on the placed netlist of run 04
+       and the filled netlist of run 07)
    * - R7
      - A 36-word update straddling slice_start, a setup change after the
        prefetch, and a slice_start during a running slice each latch or fetch
@@ -103,9 +104,9 @@ Findings
        before growth.
      - minor
      - 12 um channels; facing banks share write data; wmask tied high.
-     - not measured yet: the channels' share of the router's violations is
-       to be read from the next detailed route (run 04 stopped after the
-       router's first pass)
+     - the placed channels of run 07 (12.0 x 33.6 um each): 43 to 48% filled
+       by cells after detailed placement, 45 to 52% with the tree and 8 to 87
+       hold buffers each after global routing
    * - m4
      - A ready output from a synchronously reset flop stays high for one edge
        after reset asserts.

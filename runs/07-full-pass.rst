@@ -60,6 +60,10 @@ the routing was kept. Commit 9796281 drops that figure (the router's log
 gives the wire length), and the stage was started again on the same filled
 database with the same 12 threads, so it should repeat the same passes.
 
+The four pin channels between facing texel banks (12.0 x 33.6 um each) are
+43 to 48% filled by cells after detailed placement and 45 to 52% after
+global routing, with 8 to 87 hold buffers each.
+
 Clock tree
 ----------
 
