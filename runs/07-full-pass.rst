@@ -62,7 +62,8 @@ database with the same 12 threads, so it should repeat the same passes.
 
 The four pin channels between facing texel banks (12.0 x 33.6 um each) are
 43 to 48% filled by cells after detailed placement and 45 to 52% after
-global routing, with 8 to 87 hold buffers each.
+global routing, with 8 to 87 hold buffers each (cell area inside each channel's outline,
+summed in a scratch session; fill and decap left out).
 
 Clock tree
 ----------
