@@ -58,7 +58,22 @@ own script before the database was saved: a wire-length figure read
 floating-point number but got "_500cf47dda550000_p_uint64_t"``). Nothing of
 the routing was kept. Commit 9796281 drops that figure (the router's log
 gives the wire length), and the stage was started again on the same filled
-database with the same 12 threads, so it should repeat the same passes.
+database with the same 12 threads. It repeated the same passes and saved a
+routed database with zero violations, 643,426 um of signal wire:
+
+========  ==========  ==========
+pass      violations  minutes
+========  ==========  ==========
+1         31,107      48
+2         3,887       64
+3         2,433       46
+4         45          28
+5         6           17
+6, 7      6, 0        4
+========  ==========  ==========
+
+It took 3 hours 27 minutes (37 GB at its peak); scratch sessions beside it
+slowed it against the first attempt's 3 hours 2 minutes.
 
 The four pin channels between facing texel banks (12.0 x 33.6 um each) are
 43 to 48% filled by cells after detailed placement and 45 to 52% after
@@ -114,5 +129,5 @@ load gates' subtrees (built one level deeper than the lane gates beside
 them) and the early corner of the footprint gate's tree. None of this is in
 the flow yet.
 
-Not run yet when this record was written: the repeated detailed route, the
-ECO, extraction, the final timing, GDS, views and the whole sign-off run.
+Not run yet when this record was written: extraction of the routed
+database, the ECO, the final timing, GDS, views and the whole sign-off run.

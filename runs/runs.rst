@@ -77,14 +77,12 @@ global router's estimate after it.
 
    * - 07
      - e660af9 (flow of 0c6e49c up to detailed routing)
-     - detailed route reached zero violations; the stage stopped before
-       saving, and runs again
+     - detailed route, zero violations (saved by the stage's second run)
      - +0.3 (global route)
      - 0
      - -5.8 ps at FF (global route)
      - 0
-     - 31,107 after the router's first pass, 3,887 after its second, 0
-       after 3 hours
+     - 0 after 7 router passes (31,107 after the first)
      - 17,974 um2 (59%) after global routing
 
 Run 06 is the first placement with the padded cells, the split tie nets and

@@ -11,14 +11,14 @@ ten SRAM macros, clocked at the panel pixel rate of 1.125 GHz (888 ps, SS
 
 The design is **not signed off**. The RTL is frozen (see below). Run 07
 took a fresh synthesis through scan chains, the clock tree, timing repair,
-global routing with no overflow and fill, and its detailed routing reached
-zero violations after 3 hours; the stage then stopped on an error in its own
-script before the database was saved, so there is still no routed layout,
-GDS or whole `signoff run`. The detailed routing stage has been fixed and is
-being run again. Figures come from the runs named in the table (see
-[runs/](runs/runs.rst)): run 07 is the flow of commit 0c6e49c up to detailed
-routing on the RTL of commit 1e7f4fe, runs 04 and 05 the flow of commits
-dbea095 and a7699b6; the function checks are those of commit 287db43.
+global routing with no overflow, fill and detailed routing to a routed
+database with zero router violations, the first one of the project. The ECO,
+final database, GDS and the whole `signoff run` on it have not been run yet.
+Figures come from the runs named in the table (see [runs/](runs/runs.rst)):
+run 07 is the flow of commit 0c6e49c through detailed routing (with the
+routing stage's fix of commit 9796281) on the RTL of commit 1e7f4fe, runs 04
+and 05 the flow of commits dbea095 and a7699b6; the function checks are
+those of commit 287db43.
 
 | target (the specification's) | measured | from |
 |---|---|---|
@@ -31,7 +31,7 @@ dbea095 and a7699b6; the function checks are those of commit 287db43.
 | outline 1.5:1, 52% starting utilization | die 219.9 x 146.6 um (32,246 um2), 52.1% at floorplan, 59% after global routing (17,974 um2 of cells and macros) | run 07 |
 | pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI | run 07 |
 | one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,436 tracks (33.5%) | run 07 |
-| M1 to M7 signals, M8 and M9 power | routing on M2 to M7, grid to M9 | run 07 |
+| M1 to M7 signals, M8 and M9 power | routed on M2 to M7 with zero router violations, grid to M9 | run 07 |
 | Vt mix: SLVT at most 25%, RVT at least 35% | SLVT 4.5%, LVT 25.3%, RVT 70.1% after global routing | run 04 |
 | clock tree (own budget: every register within 5% of the period of the mean arrival) | TT, placement parasitics: 264.5 to 353.4 ps, one register 44.8 ps from the mean against 44.4 ps | run 07 |
 | static IR drop within 3% per rail | not run (needs the routed layout) | |
@@ -90,15 +90,14 @@ routing takes 12 threads and more than 30 GB of memory.
 
 ## Open
 
-- No routed database yet. Run 07's detailed routing reached zero violations
-  (31,107 after the router's first pass, 3,887 after its second, 3 hours in
-  all on 12 threads) and the stage then stopped on its wire-length figure
-  before saving; the stage is fixed and runs again. GDS, the hand-off views,
-  the timing ECO stage (`flow/eco.tcl`) and the whole sign-off run follow the
-  route; their targets exist. The ECO stage has run only in a scratch session
-  on the platform's small routed example (21 hold buffers, zero violations
-  after rerouting), and the views' scripts once on an unrouted database
-  without parasitics.
+- Run 07's routed database has zero router violations (7 passes, 3.5 hours
+  on 12 threads; a first attempt reached zero too but stopped on the stage's
+  own wire-length figure before saving). GDS, the hand-off views, the timing
+  ECO stage (`flow/eco.tcl`) and the whole sign-off run follow on it; their
+  targets exist. The ECO stage has run only in a scratch session on the
+  platform's small routed example (21 hold buffers, zero violations after
+  rerouting), and the views' scripts once on an unrouted database without
+  parasitics.
 - Hold after global routing is -5.8 ps at FF; the ECO stage repairs hold on
   the extracted parasitics.
 - The clock tree puts one register 44.8 ps from the mean arrival at TT, over
