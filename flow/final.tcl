@@ -1,7 +1,7 @@
 # Final database, DEF and netlist, extracted parasitics, sign-off style timing and a picture
 
 source flow/common.tcl
-load_stage $flow_build/5_5_eco.odb constraints/func.sdc
+load_stage $::env(FINAL_INPUT) constraints/func.sdc
 
 set block [ord::get_db_block]
 

@@ -147,8 +147,15 @@ $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_detail_route.odb $(FLOW_BUILD)/5_4_
 	  > $(FLOW_LOGS)/5_5_eco.log 2>&1 || (tail -30 $(FLOW_LOGS)/5_5_eco.log; exit 1)
 	@grep -h "^flow:" $(FLOW_LOGS)/5_5_eco.log || true
 
-# Final database, DEF, netlist and parasitics
-$(eval $(call stage,final,$(FLOW_BUILD)/5_5_eco.odb,final))
+# Final database, DEF, netlist and parasitics. ECO=0 takes the routed
+# database as it is, so that sign-off can judge it before the ECO.
+ifeq ($(ECO),0)
+FINAL_INPUT = $(FLOW_BUILD)/5_4_detail_route.odb
+else
+FINAL_INPUT = $(FLOW_BUILD)/5_5_eco.odb
+endif
+stage_env += FINAL_INPUT=$(FINAL_INPUT)
+$(eval $(call stage,final,$(FINAL_INPUT),final))
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
 
 # GDS
