@@ -36,8 +36,23 @@ cases_current() {
   python3 tests/cases/generate.py && git diff --exit-code --stat -- tests/cases
 }
 
-# The physical flow runs beside the function checks, on its own threads
-make ci-flow > build/ci/flow.log 2>&1 &
+# The physical flow runs beside the function checks, on its own threads.
+# The early run needs only the global placement, so it starts as soon as
+# that is saved and runs beside the rest of the flow.
+early_status=build/ci/early.status
+rm -f $early_status
+(
+  make build/flow/3_1_global_place.odb || exit 1
+  (
+    signoff_partial build/ci/early.out --early build/flow/3_1_global_place.odb -j 8 --out build/signoff/ci_early \
+      > build/ci/early.log 2>&1
+    echo $? > $early_status
+  ) &
+  make ci-flow
+  status=$?
+  wait
+  exit $status
+) > build/ci/flow.log 2>&1 &
 flow_pid=$!
 
 step model python3 -m pytest -q -p no:cacheprovider model
@@ -56,7 +71,15 @@ else
   tail -40 build/ci/flow.log | sed 's/^/    /'
 fi
 
-step early signoff_partial build/ci/early.out --early build/flow/3_1_global_place.odb -j 8 --out build/signoff/ci_early
+if [ "$(cat $early_status 2>/dev/null)" = 0 ]; then
+  passed=$((passed + 1))
+  echo "PASS early"
+else
+  failed=$((failed + 1))
+  failures="$failures early"
+  echo "FAIL early, last lines of build/ci/early.log:"
+  tail -25 build/ci/early.log | sed 's/^/    /'
+fi
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
