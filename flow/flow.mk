@@ -213,7 +213,7 @@ REPORTS = $(FLOW_BUILD)/reports
 SRAM_MODELS = rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv
 
 .PHONY: scan-shift clock-report vt-mix utilization-report final-floorplan own-checks \
-  test-scan-shift test-clock-report test-vt-mix test-utilization-report test-own-checks
+  test-scan-shift test-clock-report test-vt-mix test-utilization-report test-final-floorplan test-own-checks
 
 scan-shift: $(FLOW_BUILD)/final.v
 	@PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 python3 scripts/scan_shift.py $< \
@@ -226,13 +226,13 @@ clock_libs_FF = $(call orfs_var,BC_NLDM_LIB_FILES) $(call orfs_var,ADDITIONAL_LI
 clock_report = ODB=$(1) SPEF=$(2) CORNER=$(3) LIBS="$(clock_libs_$(3))" REPORT=$(4) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) scripts/clock_report.tcl
 
+final_clock_report = $(call clock_report,$(FLOW_BUILD)/final.odb,$(FLOW_BUILD)/final.spef,$(1),$(REPORTS)/clock_$(1).rpt) \
+  > $(FLOW_LOGS)/clock_report_$(1).log 2>&1 || status=1; grep "^clock_report:" $(FLOW_LOGS)/clock_report_$(1).log
+
 clock-report: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
 	@mkdir -p $(REPORTS)
-	@status=0; for corner in SS TT FF; do \
-	  $(call clock_report,$(FLOW_BUILD)/final.odb,$(FLOW_BUILD)/final.spef,$$corner,$(REPORTS)/clock_$$corner.rpt) \
-	    > $(FLOW_LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
-	  grep "^clock_report:" $(FLOW_LOGS)/clock_report_$$corner.log; \
-	done; exit $$status
+	@status=0; $(call final_clock_report,SS); $(call final_clock_report,TT); $(call final_clock_report,FF); \
+	  exit $$status
 
 vt-mix: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(REPORTS)
@@ -246,8 +246,8 @@ utilization-report: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/final.odb
 	  status=$$?; grep "^utilization:" $(FLOW_LOGS)/utilization.log; exit $$status
 
 # Pin sides, M7 bands and routing layers, held again on the routed layout
-final-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/final.odb
-	@$(check_env) PLACED_ODB=$(FLOW_BUILD)/final.odb \
+final-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def
+	@$(check_env) PLACED_ODB=$(FLOW_BUILD)/final.odb ROUTED_DEF=$(FLOW_BUILD)/final.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_final_floorplan.log 2>&1; \
 	  status=$$?; grep "^check_floorplan:" $(FLOW_LOGS)/check_final_floorplan.log; exit $$status
 
@@ -298,4 +298,19 @@ test-utilization-report: $(FLOW_BUILD)/final.odb
 	@grep "MISS" $(FLOW_LOGS)/test_utilization.log
 	@echo "utilization fails on a layout that does not start at 52%, as it should"
 
-test-own-checks: test-xcheck test-scan-shift test-clock-report test-vt-mix test-utilization-report
+# the routing checks on a copy of the routed DEF with one signal wire moved
+# to M8 and one M7 wire moved into the first band (x = 9.0 um),
+test-final-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def
+	@mkdir -p $(FLOW_BUILD)/bad_inputs
+	@awk '/^NETS /{nets=1} \
+	  nets && !m8 && /NEW M3 \( [-0-9]+ [-0-9]+ \) \(/{sub(/NEW M3 /, "NEW M8 "); m8=1} \
+	  nets && !band && /NEW M7 \( [-0-9]+ [-0-9]+ \) \( \* /{sub(/NEW M7 \( [-0-9]+ /, "NEW M7 ( 9000 "); band=1} {print}' \
+	  $(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad_inputs/bad_routing.def
+	@! $(check_env) PLACED_ODB=$(FLOW_BUILD)/final.odb ROUTED_DEF=$(FLOW_BUILD)/bad_inputs/bad_routing.def \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/test_final_floorplan.log 2>&1
+	@grep "MISS net .* has a wire on M8" $(FLOW_LOGS)/test_final_floorplan.log
+	@grep "MISS net .* is routed on M7 in a band at x = 9.000" $(FLOW_LOGS)/test_final_floorplan.log
+	@echo "check_floorplan fails with a signal wire on M8 and one in an M7 band, as it should"
+	@rm -f $(FLOW_BUILD)/bad_inputs/bad_routing.def
+
+test-own-checks: test-xcheck test-scan-shift test-clock-report test-vt-mix test-utilization-report test-final-floorplan

@@ -1,6 +1,6 @@
 # Floorplan and scan targets of moonfish_lsr, held against the layout and the flow settings
 # Usage, from the project root:
-#   FLOORPLAN_ODB=... PLACED_ODB=... MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+#   FLOORPLAN_ODB=... PLACED_ODB=... [ROUTED_DEF=...] MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 #     openroad -no_init -exit scripts/check_floorplan.tcl
 
 set misses 0
@@ -347,20 +347,66 @@ foreach net {VDD VSS} {
 }
 
 # Signal wiring from M2 to M7
+# Signal wires are read from the routed DEF (ROUTED_DEF), whose NETS section
+# names each segment's layer; before routing there are none.
 set min_level [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
 set max_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set routed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set level [[$shape getTechLayer] getRoutingLevel]
-    if {$level < $min_level || $level > $max_level} {
-      miss "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  if {![info exists ::env(ROUTED_DEF)] || ![file readable $::env(ROUTED_DEF)]} {
+    give_up "the layout has signal wires, and ROUTED_DEF names no readable DEF of it"
+  }
+  set def [open $::env(ROUTED_DEF)]
+  set m7_wires {}
+  set in_nets 0
+  set seen_end 0
+  set net ""
+  set layers {}
+  while {[gets $def line] >= 0} {
+    if {!$in_nets} {
+      if {[regexp {^NETS } $line]} {
+        set in_nets 1
+      }
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      set seen_end 1
       break
     }
+    regexp {^\s*-\s+(\S+)} $line -> net
+    # A statement is a wire or patch on its layer, or a via whose bottom
+    # layer it names (M1 for the vias onto the cells' pins)
+    foreach {all name next} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)\s+\([^)]*\)\s*(\(|RECT|\S+)?} $line] {
+      set kind [expr {$next eq "(" || $next eq "RECT" ? "wire" : "via"}]
+      set key "$kind $name"
+      if {![dict exists $layers $key]} {
+        set layer [$tech findLayer $name]
+        set low [expr {$kind eq "via" ? $min_level - 1 : $min_level}]
+        set high [expr {$kind eq "via" ? $max_level - 1 : $max_level}]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] < $low || [$layer getRoutingLevel] > $high} {
+          miss "net $net has a $kind on $name"
+        }
+      }
+      dict incr layers $key
+    }
+    foreach {all x0 y0 x1 y1} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+M7\s+\(\s*(\S+)\s+(\S+)[^)]*\)\s*\(\s*(\S+)\s+(\S+)[^)]*\)} $line] {
+      if {$x1 eq "*"} {
+        set x1 $x0
+      }
+      lappend m7_wires [list $net [expr {min($x0, $x1)}] [expr {max($x0, $x1)}]]
+    }
   }
+  close $def
+  if {!$seen_end} {
+    give_up "no complete NETS section in $::env(ROUTED_DEF)"
+  }
+  puts "check_floorplan: signal wires and vias by layer: [lsort -stride 2 -index 0 $layers]"
 }
 
 # M7 bands
@@ -433,13 +479,14 @@ if {[llength $bands] < 2} {
         }
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7" && [in_band [$shape xMin] [$shape xMax]]} {
-          miss [format "net %s is routed on M7 in a band at x = %.3f" [$net getName] [um [$shape xMin]]]
-          break
-        }
+  }
+  # Signal wires on M7, from the routed DEF's centre lines
+  if {[info exists m7_wires]} {
+    set half_width [expr {[$m7 getWidth] / 2}]
+    foreach entry $m7_wires {
+      lassign $entry net x0 x1
+      if {[in_band [expr {$x0 - $half_width}] [expr {$x1 + $half_width}]]} {
+        miss [format "net %s is routed on M7 in a band at x = %.3f" $net [um $x0]]
       }
     }
   }
