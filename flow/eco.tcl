@@ -38,8 +38,18 @@ set ::clock_tree_built 1
 read_sdc_strict constraints/func.sdc
 slack_figures routed
 
+# Test controls
+# Both modes hold scan_en and test_mode constant, so the slew and
+# capacitance checks and repair skip their nets unless the case analysis is
+# lifted (test_mode's clock gate enables reached 1.7 ns of slew in run 07).
+unset_case_analysis [get_ports {scan_en test_mode}]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+figure routed_slew_misses $slew_misses
+figure routed_capacitance_misses $capacitance_misses
+
 # Met at both corners: the routed database goes on as it is
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
   figure eco_changes none
   save_stage $flow_build/5_5_eco.odb
   exit
@@ -52,6 +62,10 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Slew and capacitance first, with a small margin on the extracted wires
+repair_design -slew_margin 5 -cap_margin 5
+read_sdc_strict constraints/func.sdc
 
 # Setup first, then hold with the hold buffers free, as in the earlier
 # stages. Setup repair only swaps and sizes cells here, because rebuffering
