@@ -129,5 +129,137 @@ load gates' subtrees (built one level deeper than the lane gates beside
 them) and the early corner of the footprint gate's tree. None of this is in
 the flow yet.
 
-Not run yet when this record was written: extraction of the routed
-database, the ECO, the final timing, GDS, views and the whole sign-off run.
+ECO on the routed database
+--------------------------
+
+The extracted routed database (``make build/flow/5_4_detail_route.spef``)
+gives -15.7 ps of setup at one endpoint and -14.7 ps of hold at FF (TNS
+-59.6 ps, 36 endpoints). The setup miss is a port path, slice_index[7] into
+u_slice_ctrl.index_q[7]. The input delay counts from its reference
+register's late arrival (400.3 ps at SS) and index_q[7] captures at its
+early one (351.0 ps), so the 5% derate takes about 40 ps of the budget, and
+the path carries a 213 ps hold buffer from the repair after the tree. Read
+one corner a session, the index_q registers sit within 7 ps of the mean
+arrival at both SS and FF, so the tree itself is not the cause there.
+
+The ECO stage ran twice and was stopped both times:
+
+- With the stage of commit a340afa, setup repair swapped one cell and met
+  (+20.2 ps). Hold repair gave up (RSZ-0064) with index_q[4] at -46.9 ps,
+  since the nets it edits lose their extracted parasitics. 69 nets were
+  rerouted; the router stopped 21 minutes into its first pass on
+  ``[ERROR DRT-1231] Pin u_lanes.u_queue.arrival_v6\[17\]$_DFF_P_/SE does
+  not have access point``, a pin of a net the ECO had not touched. The
+  stage's retry did not see the pin name, because the Tcl error carries only
+  the message ID.
+- With commit 47ed84e the stage gives each hold miss that repair leaves the
+  delay cell that keeps the worse of its two slacks largest (index_q[3] and
+  [4] got an HB4xp67: +6.9 and +7.3 ps hold on the stage's parasitics), and
+  reads the router's own lines to retry past DRT-1231. It reached +20.2 ps
+  setup and +3.0 ps hold. Rerouting also the nets of every cell within 1 um
+  of a changed one (765 nets) did not avoid DRT-1231 on the same pin; the
+  retry destroyed that net's wires and the router got past it, but its first
+  pass left 4,259 violations after 39 minutes (38.9 GB). That would have
+  taken well over an hour more, so the stage was stopped; the neighbours'
+  rerouting is out of the stage again.
+
+The whole sign-off run was then made on the routed database without the
+ECO (``make ECO=0``, commit 0fa464a), so that the rest of the checks could
+be read first.
+
+Sign-off
+--------
+
+``signoff run signoff/moonfish_lsr.toml --record -j 10`` on the final
+database of the routed layout (no ECO), commit ce3bd9a, took 46 minutes:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+   FAIL  slack        35 of 42 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  gatesim      18 of 18 items passed
+   FAIL  ir           0 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   SIGNOFF FAIL moonfish_lsr (not signed off): 25 passed; failed: ir, slack,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Lock, placement, size, structure, design, grid, bench, crossings, coverage,
+equiv, parasitics, corners, macros, exceptions, constrained, sdc, mutants
+and goals pass as well. Figures from its report:
+
+======================================  ==========================================
+figure                                  run 07, routed, no ECO
+======================================  ==========================================
+setup slack, func SS / TT / FF          -15.9 / +113.1 / +178.9 ps
+hold slack, func SS / TT / FF           -8.4 / -6.8 / -14.7 ps (shift the same)
+setup slack, shift SS                   +5.07 ns
+clock latency (mean, SS) / port skew    373 ps / 40 ps
+clock-pin slew at TT                    58.3 ps
+slew misses, SS / TT / FF               180 / 87 / 82 pins
+IR drop VDD / VSS                       5.69% / 5.84% (39.8 / 40.9 mV)
+power (workload, TT)                    120.0 mW, of which 81.2 mW in the SRAMs
+signal wire / vias                      643,426 um / 1,071,344
+router violations, DRC                  0, 0 (37,108 stock markers)
+cells placed / logic cells              94,934 / 86,030
+utilization                             58.7%
+======================================  ==========================================
+
+The three failing groups:
+
+- Slack: the slice_index port paths at SS and TT (setup -15.9 ps, hold
+  -8.4 and -6.8 ps), and at FF hold from the queue's out_select into the
+  lane-1 address load gate's registers, which arrive about 60 ps after the
+  queue's (16 endpoints, -58.9 ps in all).
+- Electrical: 78 clock gate SE pins on test_mode at up to 1.68 ns of slew.
+  Both modes hold test_mode constant, so no repair stage buffered its net.
+  About 100 logic pins are just over the 320 ps limit on the extracted
+  wires (up to 10%).
+- IR drop: the worst nodes are the writer's two staging SRAMs on the east
+  edge (5.7%); the texel SRAMs drop 1.7 to 2.1%, the standard cells at most
+  2.7%. The last M7 band (207.4 to 213.5 um) lies over those SRAMs, and the
+  band pattern puts no M7 or M9 strap east of it, so their supply comes over
+  M5 and M6 from the straps near 201 um. Each SRAM counts its Liberty's
+  6.2 mW plus the 2 mW of the limits file, since sign-off adds
+  ``macro_mw`` to the Liberty figure, so the drop is an estimate on the high
+  side (the specification counts 2 mW per SRAM).
+
+All of these stand in ``signoff/pending``. The record check wrote the run's
+figures to ``runs/signoff.csv`` and had nothing to compare yet.
+
+Own checks
+----------
+
+``make own-checks ECO=0`` on the same layout: xcheck, the scan shift
+simulation (all eight chains, 2,453 to 4,096 bits each out as shifted in),
+the Vt mix (SLVT 6.9%, LVT 25.6%, RVT 67.4%), utilization (58.7%, cell
+area up 14.3% from the floorplan) and the floorplan check on the routed
+layout pass. Two own checks had never run on a routed layout and failed on
+their own faults: the clock report's corner loop passed no Liberty files,
+and the floorplan check called ``dbWire getShapes``, which Tcl does not
+have. Both were fixed (commit a409080); the floorplan check now reads the
+routed DEF (wires only on M2 to M7, no signal wire in an M7 band) and was
+seen to fail on a copy with one wire moved to M8 and one moved into a band.
+
+The clock report misses its budget on the routed layout:
+
+======  ===================  ==========  =============  ==========  ===========
+corner  insertion (ps)       mean (ps)   from the mean  budget      pin slew
+======  ===================  ==========  =============  ==========  ===========
+SS      330.6 to 471.7       399.5       72.1 ps        44.4 ps     62.9 ps
+TT      239.1 to 355.3       290.7       64.6 ps        44.4 ps     58.3 ps
+FF      187.7 to 290.5       229.5       61.0 ps        44.4 ps     57.2 ps
+======  ===================  ==========  =============  ==========  ===========
+
+Placement parasitics had given 44.8 ps at TT. Comparing each register's
+arrival on the extracted wires with the placement estimate (TT) shows an
+error of 9 ps rms but up to 61 ps, and the largest errors sit under one
+lane-1 filter gate: its registers are spread from x = 61 to 192 um, and one
+of its subtree's nets spans 204 um with 19 loads on a BUFx12, where the
+routed wire runs much longer than the estimate. The hand-off views (LEF with
+the bands open, SDC, SS and FF Liberty, netlist, SPEF) were written from
+this layout.

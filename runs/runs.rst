@@ -3,8 +3,9 @@ Runs
 
 Every run that decided something has a record beside this table. Timing is
 func mode, slow corner for setup and fast corner for hold, 5% derates and 27 ps
-of setup uncertainty, with placement parasitics up to the clock tree and the
-global router's estimate after it.
+of setup uncertainty, with placement parasitics up to the clock tree, the
+global router's estimate after it, and sign-off's extraction where a row says
+so.
 
 .. list-table::
    :header-rows: 1
@@ -76,14 +77,16 @@ global router's estimate after it.
      - 17,184 um2 (56%); 93,843 cells synthesized
 
    * - 07
-     - e660af9 (flow of 0c6e49c up to detailed routing)
-     - detailed route, zero violations (saved by the stage's second run)
-     - +0.3 (global route)
+     - e660af9 (flow of 0c6e49c up to detailed routing); final and sign-off
+       at ce3bd9a with ``ECO=0``
+     - final database, GDS and views without the ECO (stopped twice);
+       whole sign-off run: FAIL on slack, electrical and IR drop
+     - -15.9 (sign-off, SS); +0.3 at global route
+     - -15.9
+     - -14.7 ps at FF, 16 endpoints (sign-off); -5.8 at global route
      - 0
-     - -5.8 ps at FF (global route)
-     - 0
-     - 0 after 7 router passes (31,107 after the first)
-     - 17,974 um2 (59%) after global routing
+     - 0 (router and sign-off's drc)
+     - 15,152 um2 of cells (58.7%)
 
 Run 06 is the first placement with the padded cells, the split tie nets and
 synthesis without inferred memories; it has no record of its own beyond these

@@ -7,38 +7,47 @@ the display controller's slice buffer. It is one flat hard macro in ASAP7 with
 ten SRAM macros, clocked at the panel pixel rate of 1.125 GHz (888 ps, SS
 0.63 V 100 C).
 
-![placed layout, run 03](runs/placed.png)
+![routed layout, run 07 (M2 to M7)](runs/routed_run07.png)
 
 The design is **not signed off**. The RTL is frozen (see below). Run 07
 took a fresh synthesis through scan chains, the clock tree, timing repair,
-global routing with no overflow, fill and detailed routing to a routed
-database with zero router violations, the first one of the project. The ECO,
-final database, GDS and the whole `signoff run` on it have not been run yet.
+global and detailed routing (zero router violations) to a final database,
+GDS and the hand-off views, and the whole `signoff run` judged it:
+**SIGNOFF FAIL**, with 25 groups passing (LVS, DRC, routing, power, clocks,
+equivalence, gate-level simulation, RTL, mutants and the rest) and three
+failing: slack (setup -15.9 ps, hold -14.7 ps), electrical (slew, mostly
+test_mode's unbuffered net) and IR drop (5.8% at two SRAMs against 3%).
+Each miss stands in `signoff/pending` with its cause. The timing ECO stage
+was stopped twice on this layout, so the run judged the routed database
+without it.
+
 Figures come from the runs named in the table (see [runs/](runs/runs.rst)):
 run 07 is the flow of commit 0c6e49c through detailed routing (with the
-routing stage's fix of commit 9796281) on the RTL of commit 1e7f4fe, runs 04
-and 05 the flow of commits dbea095 and a7699b6; the function checks are
-those of commit 287db43.
+routing stage's fix of commit 9796281) on the RTL of commit 1e7f4fe, its
+final database and sign-off run from commit ce3bd9a (`make ECO=0`); runs 04
+and 05 are the flow of commits dbea095 and a7699b6. Sign-off figures are
+those of run 07's whole run unless a row says otherwise.
 
 | target (the specification's) | measured | from |
 |---|---|---|
-| core clock 888 ps at SS, setup | WNS +0.3 ps, TNS 0 after global routing (router's parasitics); +1.1 ps after the tree | run 07 |
-| hold at FF, 8 ps | -5.8 ps (TNS -21.8 ps) after global routing, for the ECO to repair; +0.7 ps after the tree, also at the SRAM pins | run 07 |
-| ring clock 10 ns, asynchronous | met with over 5 ns of margin | run 04 |
-| modes func and shift | both timed; shift hold +5.0 ps, shift setup +5.07 ns after the tree | run 07 |
-| full scan and clock gating | 17,904 scan flops in 8 chains (7 x 2,443 or 2,444 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the stitched netlist | run 07 (chains), run 04 (simulation) |
-| port budgets (445, 355, 490, 4000 ps) | in the SDC with `at_mean_arrival`, picked again after the tree | run 07 |
-| outline 1.5:1, 52% starting utilization | die 219.9 x 146.6 um (32,246 um2), 52.1% at floorplan, 59% after global routing (17,974 um2 of cells and macros) | run 07 |
-| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI | run 07 |
-| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,436 tracks (33.5%) | run 07 |
-| M1 to M7 signals, M8 and M9 power | routed on M2 to M7 with zero router violations, grid to M9 | run 07 |
-| Vt mix: SLVT at most 25%, RVT at least 35% | SLVT 4.5%, LVT 25.3%, RVT 70.1% after global routing | run 04 |
-| clock tree (own budget: every register within 5% of the period of the mean arrival) | TT, placement parasitics: 264.5 to 353.4 ps, one register 44.8 ps from the mean against 44.4 ps | run 07 |
-| static IR drop within 3% per rail | not run (needs the routed layout) | |
-| slice within 32,500 cycles on the workload set | 30,836 (read latency 64); 32,291 with latency 128 in a local variant of the workload case | bench, 287db43 |
-| slice start to first filtered pixel at most 26 cycles | 25 | bench, 287db43 |
+| core clock 888 ps at SS, setup | WNS -15.9 ps at one port path (slice_index[7]); TT +113.1 ps, FF +178.9 ps | run 07, sign-off |
+| hold at every corner, 8 ps | SS -8.4 ps (2 endpoints), TT -6.8 ps (3), FF -14.7 ps (16); the ECO stage repairs these | run 07, sign-off |
+| ring clock 10 ns, asynchronous | met with over 5 ns of margin | run 07, sign-off |
+| modes func and shift | both timed at SS, TT and FF; shift setup +5.07 ns, shift hold as func | run 07, sign-off |
+| full scan and clock gating | 17,904 scan flops in 8 chains (7 x 2,443 or 2,444 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the final netlist | run 07 |
+| port budgets (445, 355, 490, 4000 ps) | in the SDC with `at_mean_arrival`; port registers within 40 ps of the mean (sign-off's clocks check passes) | run 07, sign-off |
+| outline 1.5:1, 52% starting utilization | die 219.9 x 146.6 um (32,246 um2), 52.1% at floorplan, 58.7% final (15,152 um2 of cells) | run 07 |
+| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI and on the routed layout | run 07 |
+| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,437 tracks (33.5%), no signal wire in a band; the LEF leaves them open | run 07 |
+| M1 to M7 signals, M8 and M9 power | signal wires on M2 to M7, zero router violations, DRC clean; grid to M9 | run 07, sign-off |
+| Vt mix: SLVT at most 25%, RVT at least 35% | SLVT 6.9%, LVT 25.6%, RVT 67.4% | run 07 |
+| clock tree (own budget: every register within 5% of the period of the mean arrival) | misses: 64.6 ps from the mean at TT (72.1 at SS, 61.0 at FF) against 44.4 ps; clock-pin slew 58.3 ps at TT | run 07, own clock report |
+| static IR drop within 3% per rail | 5.69% VDD, 5.84% VSS at the writer's SRAMs (estimate: each SRAM counts 8.2 mW); standard cells at most 2.7% | run 07, sign-off |
+| power | 120.0 mW on the workload at TT, 81.2 mW of it in the SRAMs (estimate, typical-only SRAM views) | run 07, sign-off |
+| slice within 32,500 cycles on the workload set | 30,836 (read latency 64); 32,291 with latency 128 in a local variant of the workload case | bench, 287db43 and run 07 |
+| slice start to first filtered pixel at most 26 cycles | 25 | bench |
 | about 50,000 cells (limit file: 100,000) | 93,843 synthesized (estimate of the plan: 46,000) | run 07 |
-| sign-off | lock, design, bench, coverage (99% of lines, 98% of branches) and mutants (27 of 30, control 19 of 20) pass; on run 07's filled database before detailed routing, size, placement, macros, grid, structure, equiv, crossings, gatesim (18 of 18) and rtl (7 of 7) pass, the last five with the tie cells renamed as the final stage does; the rest needs the routed layout | signoff, 287db43 and run 07 |
+| sign-off | SIGNOFF FAIL: slack, electrical and IR drop fail; the other 25 groups pass (coverage 99% of lines, 98% of branches; mutants 90%, control 95%) | run 07, ce3bd9a |
 
 ## RTL freeze
 
@@ -90,28 +99,40 @@ routing takes 12 threads and more than 30 GB of memory.
 
 ## Open
 
-- Run 07's routed database has zero router violations (7 passes, 3.5 hours
-  on 12 threads; a first attempt reached zero too but stopped on the stage's
-  own wire-length figure before saving). GDS, the hand-off views, the timing
-  ECO stage (`flow/eco.tcl`) and the whole sign-off run follow on it; their
-  targets exist. The ECO stage has run only in a scratch session on the
-  platform's small routed example (21 hold buffers, zero violations after
-  rerouting), and the views' scripts once on an unrouted database without
-  parasitics.
-- Hold after global routing is -5.8 ps at FF; the ECO stage repairs hold on
-  the extracted parasitics.
-- The clock tree puts one register 44.8 ps from the mean arrival at TT, over
-  the project's 44.4 ps budget: small gated groups (the transform port's
-  coefficient registers, the address load registers) sit three levels below
-  the large gated groups. Balancing the levels across the gates is the next
-  step (run 07's record has the arrivals by gate).
-- Synthesis merges the four write-data register sets of the texel banks (one
-  a facing pair in the RTL) into one set that drives all eight banks, which
-  the floorplan did not plan for. Found by reading the netlist; not yet
-  measured in timing or routing.
-- IR drop, power, DRC, LVS and timing at every corner need the routed layout.
-- CI took 31 minutes in a clean-clone run of commit 0c6e49c, over its
-  20-minute aim (it now places and stitches the chains before its checks).
+- Timing: the ECO stage (`flow/eco.tcl`) has not yet finished on a routed
+  layout. On run 07 it was stopped twice: once on DRT-1231 (a pin the ECO
+  had not touched lost its access point), once when rerouting the
+  neighbours' nets too left its router 4,259 violations after the first
+  pass. The stage now repairs slew and capacitance with the test controls'
+  case analysis lifted, gives port-path hold misses a sized delay cell and
+  retries the router past DRT-1231; the sign-off misses it targets are in
+  `signoff/pending`.
+- Slew: test_mode's net reaches the 78 clock gates' SE pins unbuffered
+  (1.68 ns at SS), because both modes hold it constant and no repair stage
+  lifted that. The flow buffers it from the next run on, and repairs slew
+  on the global router's estimate with a 10% margin.
+- IR drop: 5.7 to 5.8% at the writer's staging SRAMs, where the last M7
+  band leaves no strap above them. The grid gets an M7 pair at each core
+  edge from the next run on. Sign-off counts each SRAM's Liberty power
+  (6.2 mW) plus the 2 mW of the limits file, four times the specification's
+  2 mW per SRAM, so the figure is on the high side.
+- Clock tree: on the routed layout registers reach 64.6 ps from the mean at
+  TT, against the project's 44.4 ps budget (placement parasitics had given
+  44.8 ps). One lane-1 filter gate's registers span 130 um and its subtree a
+  204 um net, where the routed wire differs from the estimate by up to
+  61 ps. The next run drives the small gated groups directly from an ICGx4
+  and moves late gates one level up; both were judged on placement
+  parasitics only. Sign-off's own clock check (port registers within 44.4 ps
+  of the mean) passes.
+- Synthesis merges the four identical write address and enable register
+  sets of the texel banks into one (7 address and 2 enable flops for all
+  eight banks; the 256 data flops stay apart). On run 07's routed layout
+  that set reaches the banks' write address pins with +366 ps of setup at
+  SS, so it stays.
+- CI took 32 minutes in a clean-clone run of commit ce3bd9a, beside the
+  whole sign-off run, against its 20-minute aim; the early run now starts
+  as soon as global placement is saved, and the next flow places on 8
+  threads. Not yet timed on an idle machine.
 - The design has about twice the planned cell count; the die is twice the
   plan's area. The locked limits give 100,000 as the planned cell count, twice
   the specification's, which `signoff/pending` lists (`planned_cells`).
