@@ -45,6 +45,24 @@ set m7_offset [expr {$space_middle - $m7_width - $m7_spacing / 2.0 - [um [$core 
 set m7_offset [expr {fmod($m7_offset, $band_pitch)}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $band_pitch -offset $m7_offset
 
+# Edge straps
+# The band pattern leaves the strip between the last band and the core's
+# east edge, where the writer's staging SRAMs stand, without M7 and M9
+# straps; in run 07 their supply came over M5 and M6 from 10 um away and
+# dropped 5.7% at those SRAMs. Each gap at a core edge that holds a pair gets
+# an M7 pair in its middle, which the M8 straps feed.
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
+set pair_width [expr {2 * $m7_width + $m7_spacing}]
+foreach gap [list [list $core_x0 [lindex $bands 0 0]] [list [lindex $bands end 1] $core_x1]] {
+  lassign $gap x0 x1
+  if {$x1 - $x0 < $pair_width + 2 * $m7_spacing} continue
+  set offset [expr {($x0 + $x1 - $pair_width) / 2.0 - $core_x0}]
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+    -pitch $band_pitch -offset $offset -number_of_straps 1
+  figure m7_edge_pair [format "%.3f to %.3f um" [expr {$core_x0 + $offset}] [expr {$core_x0 + $offset + $pair_width}]]
+}
+
 # M8 and M9 mesh
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $band_pitch -offset 2.0
