@@ -28,11 +28,14 @@ global_route -congestion_iterations 100 \
 estimate_parasitics -global_routing
 read_sdc_strict constraints/func.sdc
 
-# Setup and hold on the routed estimate
+# Slew, setup and hold on the routed estimate
 # Routed wires and the routed clock move the arrivals by tens of picoseconds
-# against the placement estimate, so both are repaired again here and the
-# changed nets are routed incrementally.
+# against the placement estimate, so all three are repaired again here and
+# the changed nets are routed incrementally. In run 07, 100 pins ended just
+# over the 320 ps slew limit at SS on the extracted wires; the margin of 10%
+# leaves room for that.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5

@@ -198,13 +198,14 @@ if {$stitched != $scan_flops} {
 set lengths [lmap order [lrange $chains 0 [expr {$core_chains - 1}]] {llength $order}]
 figure core_chain_lengths "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 
-# Legalize the port buffers, then repair the long scan port wires and the
-# scan enable. Both modes hold scan_en constant, so repair would leave its
-# net of 14,600 pins on one buffer; the case analysis is lifted here so that
-# it gets a buffer tree.
+# Legalize the port buffers, then repair the long scan port wires, the scan
+# enable and the test mode. Both modes hold scan_en and test_mode constant,
+# so repair would leave scan_en's 14,600 pins on one buffer, and test_mode's
+# clock gate enables on one wire (1.7 ns of slew at SS in run 07); the case
+# analysis is lifted here so that both get a buffer tree.
 detailed_placement
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 detailed_placement
 check_placement
