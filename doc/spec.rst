@@ -530,7 +530,9 @@ a macro that would be too short for a tap is blocked (this floorplan has none).
 The M7 track pitch on this die gives 12 bands of 6.144 um (96 tracks) every
 18.30 um, which keeps 1,152 of the 3,436 M7 tracks (33.5%) free of block metal.
 Each pitch between bands carries one VDD and one VSS strap on M7, which take
-the M8 and M9 mesh down to M6 and M5. The block's supply pins are on M9.
+the M8 and M9 mesh down to M6 and M5. The strips between the core's edges
+and the outer bands get one pair each as well; without the east one, the
+writer's staging SRAMs drew their supply over M5 and M6 from 10 um away. The block's supply pins are on M9.
 
 Scan chains are stitched after detailed placement, by location within each
 clock domain: seven clk chains of 2,443 or 2,444 flops and one ring_clk chain of

@@ -1,5 +1,5 @@
 Run 07: the whole flow with padded cells, split ties and the new synthesis
-=========================================================================
+==========================================================================
 
 Run 07 is the first run of the whole back end from a fresh synthesis: the
 flow of commit 0c6e49c (synthesis without inferred memories, one site of
@@ -7,24 +7,24 @@ padding beside every cell, one tie cell per SRAM's wmask pins) through
 detailed routing, with the final stage and ECO of commit e660af9. It ran in
 an empty build folder, detailed routing on 12 threads.
 
-==================================  ==============  ==============
-figure                              runs 04, 05     run 07
-==================================  ==============  ==============
-cells after synthesis               93,756          93,843
-utilization at floorplan            52.0%           52.1%
-WNS after detailed placement        +8.5 ps         +0.9 ps
-clock buffers                       2,207           2,275
-WNS / hold after post-tree repair   -0.4 / +3.5 ps  +1.1 / +0.7 ps
-hold buffers after the tree         not read        2,036
-shift-mode hold                     +5.4 ps         +5.0 ps
-WNS / TNS after global routing      -2.9 / -3.5 ps  +0.3 / 0 ps
-hold after global routing (FF)      +2.2 ps         -5.8 ps
-overflow                            0               0
-fill / decap cells                  59,784 / 64,621 92,387 / 66,314
-router's first pass                 44 min          41 min
-violations after the first pass     31,146          31,107
-violations after the second pass    not reached     3,887
-==================================  ==============  ==============
+==================================  ================  ==============
+figure                              runs 04, 05       run 07
+==================================  ================  ==============
+cells after synthesis               93,756            93,843
+utilization at floorplan            52.0%             52.1%
+WNS after detailed placement        +8.5 ps           +0.9 ps
+clock buffers                       2,207             2,275
+WNS / hold after post-tree repair   -0.4 / +3.5 ps    +1.1 / +0.7 ps
+hold buffers after the tree         not read          2,036
+shift-mode hold                     +5.4 ps           +5.0 ps
+WNS / TNS after global routing      -2.9 / -3.5 ps    +0.3 / 0 ps
+hold after global routing (FF)      +2.2 ps           -5.8 ps
+overflow                            0                 0
+fill / decap cells                  59,784 / 64,621   92,387 / 66,314
+router's first pass                 44 min            41 min
+violations after the first pass     31,146            31,107
+violations after the second pass    not reached       3,887
+==================================  ================  ==============
 
 Runs 04 and 05 share everything up to the tree; run 05's figures are those
 from global routing on. The padding does not change the router's first pass, which leaves the same

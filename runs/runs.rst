@@ -88,6 +88,17 @@ so.
      - 0 (router and sign-off's drc)
      - 15,152 um2 of cells (58.7%)
 
+   * - 08a, 08b
+     - 571a452 (grid, slew and thread changes) with two clock tree trials
+       that are not in the flow; from run 07's floorplan
+     - global route
+     - +4.2 (08a), +0.3 (08b) at global route
+     - 0
+     - -6.7 (08a), -15.1 (08b) ps at FF (global route)
+     - 0
+     - not run
+     - not read
+
 Run 06 is the first placement with the padded cells, the split tie nets and
 synthesis without inferred memories; it has no record of its own beyond these
 lines, from the CI log: global placement -15.2 ps, detailed placement +0.9 ps,
@@ -95,4 +106,4 @@ floorplan utilization 52.1%, chains as in run 04.
 
 Records: ``01-first-placement.rst``, ``02-timing-round.rst``,
 ``03-second-timing-round.rst``, ``04-first-route.rst``, ``05-route-m2.rst``,
-``07-full-pass.rst``.
+``07-full-pass.rst``, ``08-grid-slew-clock.rst``.

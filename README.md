@@ -105,25 +105,29 @@ routing takes 12 threads and more than 30 GB of memory.
   neighbours' nets too left its router 4,259 violations after the first
   pass. The stage now repairs slew and capacitance with the test controls'
   case analysis lifted, gives port-path hold misses a sized delay cell and
-  retries the router past DRT-1231; the sign-off misses it targets are in
+  retries the router past DRT-1231 (a third attempt on run 07 met that pin
+  again and went on); the sign-off misses it targets are in
   `signoff/pending`.
-- Slew: test_mode's net reaches the 78 clock gates' SE pins unbuffered
-  (1.68 ns at SS), because both modes hold it constant and no repair stage
-  lifted that. The flow buffers it from the next run on, and repairs slew
-  on the global router's estimate with a 10% margin.
-- IR drop: 5.7 to 5.8% at the writer's staging SRAMs, where the last M7
-  band leaves no strap above them. The grid gets an M7 pair at each core
-  edge from the next run on. Sign-off counts each SRAM's Liberty power
-  (6.2 mW) plus the 2 mW of the limits file, four times the specification's
-  2 mW per SRAM, so the figure is on the high side.
-- Clock tree: on the routed layout registers reach 64.6 ps from the mean at
-  TT, against the project's 44.4 ps budget (placement parasitics had given
-  44.8 ps). One lane-1 filter gate's registers span 130 um and its subtree a
-  204 um net, where the routed wire differs from the estimate by up to
-  61 ps. The next run drives the small gated groups directly from an ICGx4
-  and moves late gates one level up; both were judged on placement
-  parasitics only. Sign-off's own clock check (port registers within 44.4 ps
-  of the mean) passes.
+- Slew: test_mode's net reached the 78 clock gates' SE pins unbuffered in
+  run 07 (1.68 ns at SS), because both modes hold it constant and no repair
+  stage lifted that. The flow now buffers it and repairs slew on the global
+  router's estimate with a 10% margin; run 08 has no slew miss on that
+  estimate (run 07: 88). Not yet confirmed on a routed layout.
+- IR drop: 5.7 to 5.8% at the writer's staging SRAMs in run 07, where the
+  last M7 band leaves no strap above them. The grid now has an M7 pair at
+  each core edge; the drop needs a routed layout to be read again. Sign-off
+  counts each SRAM's Liberty power (6.2 mW) plus the 2 mW of the limits
+  file, four times the specification's 2 mW per SRAM, so the figure is on
+  the high side.
+- Clock tree: on run 07's routed layout registers reach 64.6 ps from the
+  mean at TT, against the project's 44.4 ps budget (placement parasitics had
+  given 44.8 ps, the global router's estimate 66.8 ps). Fifteen clock gates
+  have registers spread over more than 130 um. Two trials judged on the
+  router's estimate (run 08) did not help: direct drive of the small gated
+  groups broke the clock-pin slew (216 ps), moving late gates up made the
+  spread worse (74.8 ps); a copy of each wide gate per region is the next
+  trial. Sign-off's own clock check (port registers within 44.4 ps of the
+  mean) passes.
 - Synthesis merges the four identical write address and enable register
   sets of the texel banks into one (7 address and 2 enable flops for all
   eight banks; the 256 data flops stay apart). On run 07's routed layout
@@ -131,8 +135,9 @@ routing takes 12 threads and more than 30 GB of memory.
   SS, so it stays.
 - CI took 32 minutes in a clean-clone run of commit ce3bd9a, beside the
   whole sign-off run, against its 20-minute aim; the early run now starts
-  as soon as global placement is saved, and the next flow places on 8
-  threads. Not yet timed on an idle machine.
+  as soon as global placement is saved, and global placement runs on 8
+  threads (commit 571a452). Not yet timed on an idle machine. Stitching the
+  chains before detailed placement would take that stage out of CI too.
 - The design has about twice the planned cell count; the die is twice the
   plan's area. The locked limits give 100,000 as the planned cell count, twice
   the specification's, which `signoff/pending` lists (`planned_cells`).
