@@ -39,13 +39,12 @@ $(FLOW_BUILD)/1_synth.rpt: $(SYNTH_ODB) flow/synth_report.tcl flow/common.tcl
 	  || (tail -30 $(FLOW_LOGS)/1_synth_report.log; exit 1)
 	@cat $@
 
-# One rule for each of our stages: database, previous database, script, and
-# threads where the stage uses more than four
+# One rule for each of our stages: database, previous database, script
 define stage
 $(FLOW_BUILD)/$(1).odb: $(2) flow/$(3).tcl flow/common.tcl $(SDC_FILES)
 	@mkdir -p $(FLOW_LOGS)
 	@echo "$(1)"
-	@$$(stage_env) SYNTH_ODB=$(SYNTH_ODB) openroad -threads $(or $(4),4) -no_init -exit flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+	@$$(stage_env) SYNTH_ODB=$(SYNTH_ODB) $(OPENROAD) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
 	  || (tail -30 $(FLOW_LOGS)/$(1).log; exit 1)
 	@grep -h "^flow:" $(FLOW_LOGS)/$(1).log || true
 endef
@@ -57,8 +56,7 @@ $(eval $(call stage,2_4_bands,$(FLOW_BUILD)/2_3_pins.odb,bands))
 $(eval $(call stage,2_5_pdn,$(FLOW_BUILD)/2_4_bands.odb,pdn))
 $(eval $(call stage,2_6_taps,$(FLOW_BUILD)/2_5_pdn.odb,taps))
 $(eval $(call stage,2_7_scan,$(FLOW_BUILD)/2_6_taps.odb,scan))
-# Global placement is the longest stage up to the tree, and CI waits for it
-$(eval $(call stage,3_1_global_place,$(FLOW_BUILD)/2_7_scan.odb,global_place,8))
+$(eval $(call stage,3_1_global_place,$(FLOW_BUILD)/2_7_scan.odb,global_place))
 $(eval $(call stage,3_2_detail_place,$(FLOW_BUILD)/3_1_global_place.odb,detail_place))
 
 # Floorplan and scan targets, held by our own check
