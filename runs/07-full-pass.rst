@@ -165,7 +165,15 @@ The ECO stage ran twice and was stopped both times:
 
 The whole sign-off run was then made on the routed database without the
 ECO (``make ECO=0``, commit 0fa464a), so that the rest of the checks could
-be read first.
+be read first. A third attempt followed with the stage of commit aa1c4be,
+on 8 threads beside run 08: slew repair with the test controls lifted (29
+nets, 33 buffers), 35 hold buffers and one delay cell (index_q[3]),
++20.2 ps setup and +3.0 ps hold on the stage's parasitics, 71 cells placed
+and 135 nets rerouted. The router met DRT-1231 on the same pin 20 minutes
+in, the retry went past it, and the first pass of the second round ended
+with 1,839 violations after 59 minutes. It was stopped in its second pass
+so that CI could be timed on an idle machine; the ECO's router, a full
+first pass over the block each round, is now the slow part of closure.
 
 Sign-off
 --------

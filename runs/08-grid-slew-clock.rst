@@ -6,7 +6,8 @@ rest of the flow to global routing twice, to judge the fixes for run 07's
 sign-off misses before a detailed route. Both runs share the grid with an M7
 pair at each core edge (commit e38aa8d), test_mode buffered with scan_en
 before the tree and slew repair with a 10% margin at global routing (commit
-b45f632), and global placement on 8 threads (commit 571a452). They differ in
+b45f632), and global placement on 8 threads (commit 571a452, since
+reverted). They differ in
 the clock tree: run 08a drove every gate with at most 40 registers directly
 from an ICGx4 and moved late gates one level up, run 08b only moved the late
 gates. Neither clock step is in the flow.
@@ -71,6 +72,9 @@ router's estimate, where run 07 had 88. The edge pairs stand at 3.0 to
 4.7 um and 214.6 to 216.2 um (VSS first), outside the bands; their effect on
 IR drop needs a routed layout, since sign-off's drop is read on it.
 
+Global placement gave the same placement on 8 threads as on 4 (-15.2 ps),
+but took 13.1 minutes in an idle CI run against 9.7 on 4 threads, so it is
+back on 4 (commit 8b85596).
+
 Not run: detailed routing, the ECO, the final database and sign-off for
-either variant. Global placement took 13 minutes on 8 threads beside run
-07's ECO, so its time on an idle machine is still not known.
+either variant.

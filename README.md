@@ -133,11 +133,14 @@ routing takes 12 threads and more than 30 GB of memory.
   eight banks; the 256 data flops stay apart). On run 07's routed layout
   that set reaches the banks' write address pins with +366 ps of setup at
   SS, so it stays.
-- CI took 32 minutes in a clean-clone run of commit ce3bd9a, beside the
-  whole sign-off run, against its 20-minute aim; the early run now starts
-  as soon as global placement is saved, and global placement runs on 8
-  threads (commit 571a452). Not yet timed on an idle machine. Stitching the
-  chains before detailed placement would take that stage out of CI too.
+- CI took 32.1 minutes in an idle clean-clone run of commit 0940d7b,
+  against its 20-minute aim: synthesis 6.5 minutes, floorplan to scan
+  insertion 3, global placement 13.1 (on 8 threads, slower than the 9.7 it
+  took on 4, so it is back on 4), detailed placement 4, chain stitching 3.5
+  and the floorplan checks 1.5, with the function checks (10 minutes) and
+  the early run beside them. About 28.5 minutes are expected on 4 threads.
+  Stitching the chains before detailed placement would take that stage out
+  of CI.
 - The design has about twice the planned cell count; the die is twice the
   plan's area. The locked limits give 100,000 as the planned cell count, twice
   the specification's, which `signoff/pending` lists (`planned_cells`).
