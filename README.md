@@ -18,8 +18,8 @@ equivalence, gate-level simulation, RTL, mutants and the rest) and three
 failing: slack (setup -15.9 ps, hold -14.7 ps), electrical (slew, mostly
 test_mode's unbuffered net) and IR drop (5.8% at two SRAMs against 3%).
 Each miss stands in `signoff/pending` with its cause. The timing ECO stage
-was stopped twice on this layout, so the run judged the routed database
-without it.
+has not finished on this layout (three attempts, see below), so the run
+judged the routed database without it.
 
 Figures come from the runs named in the table (see [runs/](runs/runs.rst)):
 run 07 is the flow of commit 0c6e49c through detailed routing (with the
@@ -100,10 +100,10 @@ routing takes 12 threads and more than 30 GB of memory.
 ## Open
 
 - Timing: the ECO stage (`flow/eco.tcl`) has not yet finished on a routed
-  layout. On run 07 it was stopped twice: once on DRT-1231 (a pin the ECO
-  had not touched lost its access point), once when rerouting the
-  neighbours' nets too left its router 4,259 violations after the first
-  pass. The stage now repairs slew and capacitance with the test controls'
+  layout. On run 07 it stopped once on DRT-1231 (a pin the ECO had not
+  touched lost its access point), and was stopped by hand twice, once when
+  rerouting the neighbours' nets too left its router 4,259 violations after
+  the first pass, once in its second pass to time CI on an idle machine. The stage now repairs slew and capacitance with the test controls'
   case analysis lifted, gives port-path hold misses a sized delay cell and
   retries the router past DRT-1231 (a third attempt on run 07 met that pin
   again and went on); the sign-off misses it targets are in
