@@ -8,7 +8,7 @@ synth: $(FLOW_BUILD)/1_synth.rpt
 
 floorplan: $(FLOW_BUILD)/2_6_taps.odb
 
-place: $(FLOW_BUILD)/3_2_detail_place.odb
+place: $(FLOW_BUILD)/3_3_detail_place.odb
 
 route: $(FLOW_BUILD)/final.odb
 

@@ -534,8 +534,8 @@ the M8 and M9 mesh down to M6 and M5. The strips between the core's edges
 and the outer bands get one pair each as well; without the east one, the
 writer's staging SRAMs drew their supply over M5 and M6 from 10 um away. The block's supply pins are on M9.
 
-Scan chains are stitched after detailed placement, by location within each
-clock domain: seven clk chains of 2,443 or 2,444 flops and one ring_clk chain of
+Scan chains are stitched after global placement, by location within each
+clock domain, before detailed placement and its setup repair: seven clk chains of 2,443 or 2,444 flops and one ring_clk chain of
 801, with their ports on the south edge. The two stages of every handshake
 synchronizer stay next to each other in their chain, so no chain ends on a
 first stage. Once the clock tree is built, each chain keeps its flops but

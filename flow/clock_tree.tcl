@@ -1,7 +1,7 @@
 # Clock tree: one tree per clock through the clock gates, register files on the register leaves
 
 source flow/common.tcl
-load_stage $flow_build/3_3_scan_chains.odb constraints/func.sdc
+load_stage $flow_build/3_3_detail_place.odb constraints/func.sdc
 
 set block [ord::get_db_block]
 

@@ -1,7 +1,7 @@
 # Detailed placement and setup repair, then timing at the slow corner and a picture
 
 source flow/common.tcl
-load_stage $flow_build/3_1_global_place.odb constraints/func.sdc
+load_stage $flow_build/3_2_scan_chains.odb constraints/func.sdc
 
 detailed_placement
 estimate_parasitics -placement
@@ -31,4 +31,4 @@ figure wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 figure tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
 
 save_picture $flow_build/placed.png M1
-save_stage $flow_build/3_2_detail_place.odb
+save_stage $flow_build/3_3_detail_place.odb

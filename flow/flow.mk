@@ -57,7 +57,8 @@ $(eval $(call stage,2_5_pdn,$(FLOW_BUILD)/2_4_bands.odb,pdn))
 $(eval $(call stage,2_6_taps,$(FLOW_BUILD)/2_5_pdn.odb,taps))
 $(eval $(call stage,2_7_scan,$(FLOW_BUILD)/2_6_taps.odb,scan))
 $(eval $(call stage,3_1_global_place,$(FLOW_BUILD)/2_7_scan.odb,global_place))
-$(eval $(call stage,3_2_detail_place,$(FLOW_BUILD)/3_1_global_place.odb,detail_place))
+$(eval $(call stage,3_2_scan_chains,$(FLOW_BUILD)/3_1_global_place.odb,scan_chains))
+$(eval $(call stage,3_3_detail_place,$(FLOW_BUILD)/3_2_scan_chains.odb,detail_place))
 
 # Floorplan and scan targets, held by our own check
 check_env = FLOORPLAN_ODB=$(FLOW_BUILD)/2_1_floorplan.odb \
@@ -66,8 +67,8 @@ check_env = FLOORPLAN_ODB=$(FLOW_BUILD)/2_1_floorplan.odb \
 
 .PHONY: check-floorplan test-check-floorplan ci-flow early
 
-check-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/3_3_scan_chains.odb
-	@$(check_env) PLACED_ODB=$(FLOW_BUILD)/3_3_scan_chains.odb \
+check-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/3_2_scan_chains.odb
+	@$(check_env) PLACED_ODB=$(FLOW_BUILD)/3_2_scan_chains.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; grep "^check_floorplan:" $(FLOW_LOGS)/check_floorplan.log; exit $$status
 
@@ -75,9 +76,9 @@ check-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/3_3_scan_chains.o
 # the east edge, and on one with chain 3 cut. The cut is made 1000 flops
 # before scan_out[3], walking back through each flop's SI and each buffer's
 # input, and leaves that flop's SI on a net of its own.
-test-check-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/3_3_scan_chains.odb
+test-check-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/3_2_scan_chains.odb
 	@printf '%s\n' \
-	  'read_db $(FLOW_BUILD)/3_3_scan_chains.odb' \
+	  'read_db $(FLOW_BUILD)/3_2_scan_chains.odb' \
 	  'set die [[ord::get_db_block] getDieArea]' \
 	  'place_pin -pin_name rd_arvalid -layer M4 -location [list [ord::dbu_to_microns [$$die xMax]] 50] -force_to_die_boundary' \
 	  'write_db $(FLOW_BUILD)/moved_pin.odb' \
@@ -89,7 +90,7 @@ test-check-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/3_3_scan_cha
 	@rm -f $(FLOW_BUILD)/moved_pin.odb
 	@rm -f $(FLOW_BUILD)/broken_chain.odb
 	@printf '%s\n' \
-	  'read_db $(FLOW_BUILD)/3_3_scan_chains.odb' \
+	  'read_db $(FLOW_BUILD)/3_2_scan_chains.odb' \
 	  'set block [ord::get_db_block]' \
 	  'set net [[$$block findBTerm {scan_out[3]}] getNet]' \
 	  'set flops 0' \
@@ -109,15 +110,14 @@ test-check-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/3_3_scan_cha
 	@rm -f $(FLOW_BUILD)/broken_chain.odb
 
 # Continuous integration: synthesis through scan chain stitching and its checks
-ci-flow: $(FLOW_BUILD)/3_3_scan_chains.odb check-floorplan test-check-floorplan
+ci-flow: $(FLOW_BUILD)/3_2_scan_chains.odb check-floorplan test-check-floorplan
 
 # Sign-off's early run on the placed design
-early: $(FLOW_BUILD)/3_2_detail_place.odb
+early: $(FLOW_BUILD)/3_3_detail_place.odb
 	signoff run signoff/moonfish_lsr.toml --early $<
 
 # Back end: scan chains, clock tree, repair, routing
-$(eval $(call stage,3_3_scan_chains,$(FLOW_BUILD)/3_2_detail_place.odb,scan_chains))
-$(eval $(call stage,4_1_clock_tree,$(FLOW_BUILD)/3_3_scan_chains.odb,clock_tree))
+$(eval $(call stage,4_1_clock_tree,$(FLOW_BUILD)/3_3_detail_place.odb,clock_tree))
 $(eval $(call stage,4_2_repair,$(FLOW_BUILD)/4_1_clock_tree.odb,repair))
 $(eval $(call stage,4_3_shift_hold,$(FLOW_BUILD)/4_2_repair.odb,shift_hold))
 $(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/4_3_shift_hold.odb,global_route))
@@ -268,7 +268,7 @@ test-scan-shift: $(FLOW_BUILD)/final.v
 	@echo "scan_shift fails with a scan flop off scan_en, as it should"
 
 # the clock report on the placed database, which has no tree yet,
-test-clock-report: $(FLOW_BUILD)/3_3_scan_chains.odb
+test-clock-report: $(FLOW_BUILD)/3_2_scan_chains.odb
 	@! $(call clock_report,$<,,TT,$(FLOW_BUILD)/bad_inputs_clock_TT.rpt) > $(FLOW_LOGS)/test_clock_report.log 2>&1
 	@grep -q "MISS" $(FLOW_LOGS)/test_clock_report.log
 	@grep "MISS" $(FLOW_LOGS)/test_clock_report.log | head -3

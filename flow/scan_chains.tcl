@@ -1,7 +1,7 @@
 # Scan chains: stitched by location, seven on clk and one on ring_clk
 
 source flow/common.tcl
-load_stage $flow_build/3_2_detail_place.odb constraints/func.sdc
+load_stage $flow_build/3_1_global_place.odb constraints/func.sdc
 
 set block [ord::get_db_block]
 
@@ -211,4 +211,4 @@ detailed_placement
 check_placement
 global_connect
 
-save_stage $flow_build/3_3_scan_chains.odb
+save_stage $flow_build/3_2_scan_chains.odb

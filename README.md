@@ -84,8 +84,8 @@ installs what comes from package registries.
 |---|---|
 | `make test` | model tests and `signoff run --only lock,design,bench` |
 | `make ci` | everything CI runs (`scripts/ci.sh`) |
-| `make place` | synthesis through detailed placement into `build/flow/` |
-| `make route` | on through scan chains, clock tree, repair, global and detailed routing, the timing ECO and the final database |
+| `make place` | synthesis, global placement, scan chain stitching and detailed placement into `build/flow/` |
+| `make route` | on through the clock tree, repair, global and detailed routing, the timing ECO and the final database |
 | `make gds` | the GDS of the final database |
 | `make views` | hand-off views in `build/flow/views/`: LEF with the M7 bands open, SDC, SS and FF Liberty (one corner a session), netlist and SPEF |
 | `make signoff` | the whole flow, `signoff run` on its layout, and the project's own checks (`own-checks`) |
