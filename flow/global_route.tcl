@@ -34,16 +34,24 @@ read_sdc_strict constraints/func.sdc
 # the changed nets are routed incrementally. In run 07, 100 pins ended just
 # over the 320 ps slew limit at SS on the extracted wires; the margin of 10%
 # leaves room for that.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
-unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5
-set_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
-detailed_placement
-global_route -end_incremental \
-  -congestion_report_file $flow_build/reports/congestion_after_repair.rpt
-estimate_parasitics -global_routing
+# Legalizing the new cells and rerouting their nets moves the estimate
+# again: in run 09, hold at FF went from -4.2 to -29.1 ps at a register
+# file's data pin after the first round. A second round repairs what the
+# rerouted estimate shows.
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 5
+  set_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $flow_build/reports/congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+  figure repair_round_$round [format "setup %.1f ps, hold %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 report_checks -path_delay max -scenes slow
 report_checks -path_delay min -scenes fast
 set slow [sta::find_scene slow]
