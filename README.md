@@ -133,14 +133,17 @@ routing takes 12 threads and more than 30 GB of memory.
   eight banks; the 256 data flops stay apart). On run 07's routed layout
   that set reaches the banks' write address pins with +366 ps of setup at
   SS, so it stays.
-- CI took 32.1 minutes in an idle clean-clone run of commit 0940d7b,
-  against its 20-minute aim: synthesis 6.5 minutes, floorplan to scan
-  insertion 3, global placement 13.1 (on 8 threads, slower than the 9.7 it
-  took on 4, so it is back on 4), detailed placement 4, chain stitching 3.5
-  and the floorplan checks 1.5, with the function checks (10 minutes) and
-  the early run beside them. About 28.5 minutes are expected on 4 threads.
-  Stitching the chains before detailed placement would take that stage out
-  of CI.
+- CI misses its 20-minute aim. The chains are now stitched right after
+  global placement (commit 8d61067), so CI's flow ends at chain stitching
+  and no longer waits for detailed placement. A clean-clone run of 8d61067
+  took 26.0 minutes with a routing run's placement stages beside it on the
+  same machine: synthesis 7 minutes, floorplan to scan insertion 3 (tap
+  insertion and its grid check 1.8), global placement 12, chain stitching 3
+  and the floorplan checks 1.3, with the function checks and the early run
+  beside them. Global placement is now the largest step. In that run the
+  mutants step failed once: `signoff` could not start its bench script
+  ("Text file busy", and the same on its own retry). Run again with
+  nothing else changed, the step passed; the fault was not seen before.
 - The design has about twice the planned cell count; the die is twice the
   plan's area. The locked limits give 100,000 as the planned cell count, twice
   the specification's, which `signoff/pending` lists (`planned_cells`).
