@@ -77,3 +77,88 @@ proc save_picture {path layers} {
 proc figure {name value} {
   puts "flow: $name $value"
 }
+
+# Endpoints that the repairs leave
+# A port register loses the clock's 5% derate on both sides of the mean
+# arrival (about 40 ps at SS, 22 at FF), so its input path must be slow
+# enough at FF and fast enough at SS. repair_timing gives such endpoints
+# its largest hold buffer or none (RSZ-0064). Each one left with a hold
+# miss gets the delay cell from this ladder that leaves the worse of its
+# two slacks largest, and each setup miss with a hold buffer in front of
+# it gets that buffer's next smaller cell while hold still holds. Both need
+# detailed placement set up in the session, since insert_buffer legalizes
+# the new cell (it stops on SIGFPE otherwise).
+set hold_ladder {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+  HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Slacks in ps, hold first
+proc endpoint_slacks {pin} {
+  return [list [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+
+proc mend_hold {ladder prefix} {
+  set mended 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $end endpoint]
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {$iterm eq "NULL" || [get_property $pin direction] ne "input" || [get_property $pin slack_min] >= 0} continue
+    lassign [$iterm getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell [lindex $ladder 0] -load_pins [list $pin] \
+      -location [list [um $x] [um $y]] -buffer_name ${prefix}_$mended -net_name ${prefix}_net_$mended]
+    set best ""
+    set best_worst 0
+    foreach cell $ladder {
+      replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
+      lassign [endpoint_slacks $pin] hold setup
+      set worst [expr {min($hold, $setup)}]
+      if {$best eq "" || $worst > $best_worst} {
+        set best $cell
+        set best_worst $worst
+      }
+    }
+    replace_cell $buffer [lindex [get_lib_cells */$best] 0]
+    lassign [endpoint_slacks $pin] hold setup
+    figure ${prefix}_cell_$mended [format "%s before %s, hold %.1f ps, setup %.1f ps" $best [get_full_name $pin] $hold $setup]
+    incr mended
+  }
+  return $mended
+}
+
+proc trim_hold_buffers {ladder} {
+  set trimmed 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $end endpoint]
+    # The buffers right in front of the endpoint, nearest first
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    for {set level 0} {$level < 4 && $iterm ne "NULL"} {incr level} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} break
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(HB|BUF)} [[$driver getMaster] getName]]} break
+      set master [[$driver getMaster] getName]
+      set at [lsearch -exact $ladder $master]
+      set hold_before [sta::worst_slack_cmd min]
+      while {$at > 0 && [get_property $pin slack_max] < 0} {
+        incr at -1
+        set cell [get_cells [$driver getName]]
+        replace_cell $cell [lindex [get_lib_cells */[lindex $ladder $at]] 0]
+        if {[sta::worst_slack_cmd min] < min(0, $hold_before)} {
+          replace_cell $cell [lindex [get_lib_cells */[lindex $ladder [expr {$at + 1}]]] 0]
+          break
+        }
+      }
+      if {[[$driver getMaster] getName] ne $master} {
+        figure eco_trimmed_$trimmed [format "%s %s to %s, setup %.1f ps" [$driver getName] $master \
+          [[$driver getMaster] getName] [get_property $pin slack_max]]
+        incr trimmed
+      }
+      set iterm [$driver findITerm A]
+    }
+  }
+  return $trimmed
+}

@@ -52,6 +52,18 @@ foreach round {1 2} {
   figure repair_round_$round [format "setup %.1f ps, hold %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
+
+# Port registers that hold repair leaves
+# In run 09 both rounds left u_slice_ctrl.index_q[4] at -4.2 ps of hold at
+# FF with 198 ps of setup slack (RSZ-0064). The delay cell ladder gave it an
+# HB4xp67 on run 09's database: +11.2 ps hold, +165.6 ps setup.
+global_route -start_incremental
+figure hold_cells [mend_hold $hold_ladder route_hold]
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $flow_build/reports/congestion_hold_cells.rpt
+estimate_parasitics -global_routing
+
 report_checks -path_delay max -scenes slow
 report_checks -path_delay min -scenes fast
 set slow [sta::find_scene slow]
