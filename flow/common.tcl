@@ -96,12 +96,27 @@ proc endpoint_slacks {pin} {
   return [list [get_property $pin slack_min] [get_property $pin slack_max]]
 }
 
-proc mend_hold {ladder prefix} {
+# An input port's path counts from the register nearest the mean clock
+# arrival, and that register and the mean move when the clock is routed
+# (run 09: u_fetch.read_valid from +15.1 ps on the router's estimate to
+# -7.4 ps routed). Paths from input ports are therefore mended up to
+# port_margin, the others up to zero.
+proc mend_hold {ladder prefix {port_margin 0}} {
+  # Endpoints first: a path found before the netlist changes cannot be read
+  # after it (OpenSTA aborts in getProperty).
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $port_margin] {
+    set margin 0
+    if {[llength [get_ports -quiet [get_full_name [get_property $end startpoint]]]]} {
+      set margin $port_margin
+    }
+    lappend ends [list [get_property $end endpoint] $margin]
+  }
   set mended 0
-  foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $end endpoint]
+  foreach entry $ends {
+    lassign $entry pin margin
     set iterm [lindex [sta::sta_to_db_pin $pin] 0]
-    if {$iterm eq "NULL" || [get_property $pin direction] ne "input" || [get_property $pin slack_min] >= 0} continue
+    if {$iterm eq "NULL" || [get_property $pin direction] ne "input" || [get_property $pin slack_min] >= $margin} continue
     lassign [$iterm getAvgXY] found x y
     set buffer [insert_buffer -buffer_cell [lindex $ladder 0] -load_pins [list $pin] \
       -location [list [um $x] [um $y]] -buffer_name ${prefix}_$mended -net_name ${prefix}_net_$mended]
@@ -110,7 +125,7 @@ proc mend_hold {ladder prefix} {
     foreach cell $ladder {
       replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
       lassign [endpoint_slacks $pin] hold setup
-      set worst [expr {min($hold, $setup)}]
+      set worst [expr {min($hold - $margin, $setup)}]
       if {$best eq "" || $worst > $best_worst} {
         set best $cell
         set best_worst $worst
@@ -126,8 +141,10 @@ proc mend_hold {ladder prefix} {
 
 proc trim_hold_buffers {ladder} {
   set trimmed 0
-  foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $end endpoint]
+  set pins [lmap end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    get_property $end endpoint
+  }]
+  foreach pin $pins {
     # The buffers right in front of the endpoint, nearest first
     set iterm [lindex [sta::sta_to_db_pin $pin] 0]
     for {set level 0} {$level < 4 && $iterm ne "NULL"} {incr level} {

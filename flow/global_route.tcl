@@ -56,7 +56,10 @@ foreach round {1 2} {
 # Port registers that hold repair leaves
 # In run 09 both rounds left u_slice_ctrl.index_q[4] at -4.2 ps of hold at
 # FF with 198 ps of setup slack (RSZ-0064). The delay cell ladder gave it an
-# HB4xp67 on run 09's database: +11.2 ps hold, +165.6 ps setup.
+# HB4xp67 on run 09's database: +11.2 ps hold, +165.6 ps setup. Routing then
+# moved one input port's hold by 22.5 ps (u_fetch.read_valid, run 09), but a
+# margin of 25 ps for every port path gave 18 read data inputs an HB4xp67 and
+# left the incremental route congested, so the margin stays at zero.
 global_route -start_incremental
 figure hold_cells [mend_hold $hold_ladder route_hold]
 detailed_placement
