@@ -38,9 +38,14 @@ read_sdc_strict constraints/func.sdc
 # again: in run 09, hold at FF went from -4.2 to -29.1 ps at a register
 # file's data pin after the first round. A second round repairs what the
 # rerouted estimate shows.
+# Both modes hold scan_en and test_mode constant, so slew repair sees their
+# nets only with the case analysis lifted (run 09: two clock gate SE pins
+# on test_mode at 335 ps routed, against 320).
 foreach round {1 2} {
   global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 10 -cap_margin 10
+  read_sdc_strict constraints/func.sdc
   repair_timing -setup -repair_tns 100
   unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
   repair_timing -hold -hold_margin 5
