@@ -43,10 +43,10 @@ Findings
      - serious
      - Narrow bands (6 um of every 18 um) across the width with M7 straps
        between them.
-     - the floorplan check on the placed database (CI) and on run 07's
-       routed layout; IR drop per rail at sign-off (run 07: 5.7% and 5.8% at
-       the writer's SRAMs, east of the last band, a listed miss; the texel
-       SRAMs under the banded M7 drop at most 2.1%)
+     - the floorplan check on the placed database (CI) and on the routed
+       layouts of runs 07 and 09; IR drop per rail at sign-off (run 07: 5.7%
+       and 5.8% at the writer's SRAMs, east of the last band; run 09, with an
+       M7 pair at each core edge: 2.95% on each rail, within the 3% limit)
    * - R4
      - rst_n with 60 reads outstanding and a write burst 3 of 8 beats in leaves
        stale R beats and a misaligned write link after release.
@@ -70,7 +70,7 @@ Findings
        lasts at least two cycles.
      - the four-state simulation; gate-level runs from random and all-ones
        starts (sign-off's gatesim, passed on the placed netlist of run 04
-       and the final netlist of run 07)
+       and the final netlists of runs 07 and 09)
    * - R7
      - A 36-word update straddling slice_start, a setup change after the
        prefetch, and a slice_start during a running slice each latch or fetch
@@ -122,7 +122,7 @@ Findings
      - They stay out of the chains and are listed.
      - the floorplan and scan check in CI (synchronizer flops out of the
        chains, no chain ends on a first stage); the scan shift simulation
-       through every chain (run 04, stitched netlist; run 07, final netlist)
+       through every chain (run 04, stitched netlist; runs 07 and 09, final netlist)
    * - m6
      - slice_start and ring frames cannot be refused, so one just after reset
        release is lost.

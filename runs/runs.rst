@@ -99,6 +99,19 @@ so.
      - not run
      - not read
 
+   * - 09
+     - 9edd0f8 (first start at 8d61067, stopped at detailed routing); final
+       and sign-off at 9edd0f8 with ``ECO=0``
+     - final database, GDS and views without the ECO; whole sign-off run:
+       FAIL on slack (hold only) and clocks (clock-pin slew), electrical
+       open on the pending list, setup and IR drop met
+     - +11.2 (sign-off, SS); +1.5 at global route
+     - 0
+     - -8.4 ps at FF, 5 endpoints (sign-off); -4.2 at global route
+     - 0
+     - 0 (router and sign-off's drc)
+     - 15,224 um2 of cells (58.9%)
+
 Run 06 is the first placement with the padded cells, the split tie nets and
 synthesis without inferred memories; it has no record of its own beyond these
 lines, from the CI log: global placement -15.2 ps, detailed placement +0.9 ps,
@@ -106,4 +119,4 @@ floorplan utilization 52.1%, chains as in run 04.
 
 Records: ``01-first-placement.rst``, ``02-timing-round.rst``,
 ``03-second-timing-round.rst``, ``04-first-route.rst``, ``05-route-m2.rst``,
-``07-full-pass.rst``, ``08-grid-slew-clock.rst``.
+``07-full-pass.rst``, ``08-grid-slew-clock.rst``, ``09-full-pass.rst``.

@@ -7,47 +7,51 @@ the display controller's slice buffer. It is one flat hard macro in ASAP7 with
 ten SRAM macros, clocked at the panel pixel rate of 1.125 GHz (888 ps, SS
 0.63 V 100 C).
 
-![routed layout, run 07 (M2 to M7)](runs/routed_run07.png)
+![routed layout, run 09 (M2 to M7)](runs/routed_run09.png)
 
-The design is **not signed off**. The RTL is frozen (see below). Run 07
+The design is **not signed off**. The RTL is frozen (see below). Run 09
 took a fresh synthesis through scan chains, the clock tree, timing repair,
 global and detailed routing (zero router violations) to a final database,
-GDS and the hand-off views, and the whole `signoff run` judged it:
-**SIGNOFF FAIL**, with 25 groups passing (LVS, DRC, routing, power, clocks,
-equivalence, gate-level simulation, RTL, mutants and the rest) and three
-failing: slack (setup -15.9 ps, hold -14.7 ps), electrical (slew, mostly
-test_mode's unbuffered net) and IR drop (5.8% at two SRAMs against 3%).
-Each miss stands in `signoff/pending` with its cause. The timing ECO stage
-has not finished on this layout (three attempts, see below), so the run
-judged the routed database without it.
+GDS and the hand-off views, and the whole `signoff run` judged it without
+the timing ECO: **SIGNOFF FAIL**, with 24 groups passing (LVS, DRC,
+routing, power, IR drop, equivalence, gate-level simulation, RTL, mutants
+and the rest). Setup is met at every corner and the IR drop is within 3%.
+What is left: hold misses of up to 8.4 ps at five endpoints (slack), 100.8
+ps of clock-pin slew at three registers against 60 ps (clocks), and two
+clock gate enables 5% over the slew limit (electrical, open on the pending
+list). Each miss stands in `signoff/pending` with its cause. The run's
+sign-off failed also on three pending rows that had nothing left to cover
+(setup and both IR drop rows); they are removed.
 
 Figures come from the runs named in the table (see [runs/](runs/runs.rst)):
-run 07 is the flow of commit 0c6e49c through detailed routing (with the
-routing stage's fix of commit 9796281) on the RTL of commit 1e7f4fe, its
-final database and sign-off run from commit ce3bd9a (`make ECO=0`); runs 04
-and 05 are the flow of commits dbea095 and a7699b6. Sign-off figures are
-those of run 07's whole run unless a row says otherwise.
+run 09 is the flow of commit 9edd0f8 on the RTL of commit 1e7f4fe, its
+final database and sign-off run from the same commit with `make ECO=0`;
+run 07 is the flow of commit 0c6e49c, sign-off at ce3bd9a. Sign-off
+figures are those of run 09's whole run unless a row says otherwise. The
+flow changes after 9edd0f8 (commits 6d806e9, ac25513 and 825c479) have not
+been in a routed run.
 
 | target (the specification's) | measured | from |
 |---|---|---|
-| core clock 888 ps at SS, setup | WNS -15.9 ps at one port path (slice_index[7]); TT +113.1 ps, FF +178.9 ps | run 07, sign-off |
-| hold at every corner, 8 ps | SS -8.4 ps (2 endpoints), TT -6.8 ps (3), FF -14.7 ps (16); the ECO stage repairs these | run 07, sign-off |
-| ring clock 10 ns, asynchronous | met with over 5 ns of margin | run 07, sign-off |
-| modes func and shift | both timed at SS, TT and FF; shift setup +5.07 ns, shift hold as func | run 07, sign-off |
-| full scan and clock gating | 17,904 scan flops in 8 chains (7 x 2,443 or 2,444 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the final netlist | run 07 |
-| port budgets (445, 355, 490, 4000 ps) | in the SDC with `at_mean_arrival`; port registers within 40 ps of the mean (sign-off's clocks check passes) | run 07, sign-off |
-| outline 1.5:1, 52% starting utilization | die 219.9 x 146.6 um (32,246 um2), 52.1% at floorplan, 58.7% final (15,152 um2 of cells) | run 07 |
-| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI and on the routed layout | run 07 |
-| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,437 tracks (33.5%), no signal wire in a band; the LEF leaves them open | run 07 |
-| M1 to M7 signals, M8 and M9 power | signal wires on M2 to M7, zero router violations, DRC clean; grid to M9 | run 07, sign-off |
-| Vt mix: SLVT at most 25%, RVT at least 35% | SLVT 6.9%, LVT 25.6%, RVT 67.4% | run 07 |
-| clock tree (own budget: every register within 5% of the period of the mean arrival) | misses: 64.6 ps from the mean at TT (72.1 at SS, 61.0 at FF) against 44.4 ps; clock-pin slew 58.3 ps at TT | run 07, own clock report |
-| static IR drop within 3% per rail | 5.69% VDD, 5.84% VSS at the writer's SRAMs (estimate: each SRAM counts 8.2 mW); standard cells at most 2.7% | run 07, sign-off |
-| power | 120.0 mW on the workload at TT, 81.2 mW of it in the SRAMs (estimate, typical-only SRAM views) | run 07, sign-off |
-| slice within 32,500 cycles on the workload set | 30,836 (read latency 64); 32,291 with latency 128 in a local variant of the workload case | bench, 287db43 and run 07 |
+| core clock 888 ps at SS, setup | met: WNS +11.2 ps at SS (slice_index[7] port path), TT +130.9 ps, FF +187.0 ps | run 09, sign-off |
+| hold at every corner, 8 ps | misses: SS -4.5 ps and TT -4.1 ps (one port register, index_q[4]), FF -8.4 ps (5 endpoints, -17.4 ps in all) | run 09, sign-off |
+| ring clock 10 ns, asynchronous | met with over 5 ns of margin | run 09, sign-off |
+| modes func and shift | both timed at SS, TT and FF; shift setup +5.07 ns, shift hold as func | run 09, sign-off |
+| full scan and clock gating | 17,904 scan flops in 8 chains (7 x 2,443 or 2,444 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the final netlist | run 09 |
+| port budgets (445, 355, 490, 4000 ps) | in the SDC with `at_mean_arrival`; port registers within 26.6 ps of the mean (sign-off's port skew items pass) | run 09, sign-off |
+| outline 1.5:1, 52% starting utilization | die 219.9 x 146.6 um (32,246 um2), 52.1% at floorplan, 58.9% final (15,224 um2 of cells) | run 09 |
+| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI and on the routed layout | run 09 |
+| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,436 tracks (33.5%), no signal wire in a band; the LEF leaves them open | run 09 |
+| M1 to M7 signals, M8 and M9 power | signal wires on M2 to M7, zero router violations, DRC clean; grid to M9 | run 09, sign-off |
+| Vt mix: SLVT at most 25%, RVT at least 35% | SLVT 6.9%, LVT 25.7%, RVT 67.4% | run 09 |
+| clock-pin slew within 60 ps at TT (sign-off's rule for ASAP7) | misses: 100.8 ps at three lane-1 filter registers across a texel bank from their leaf buffer; every other clock pin under 60 ps | run 09, sign-off |
+| clock tree (own budget: every register within 5% of the period of the mean arrival) | misses: 74.3 ps from the mean at TT (85.3 at SS, 68.1 at FF) against 44.4 ps | run 09, own clock report |
+| static IR drop within 3% per rail | met: 2.95% on VDD and on VSS at the writer's SRAMs (estimate: each SRAM counts 8.2 mW, see below) | run 09, sign-off |
+| power | 120.2 mW on the workload at TT, 81.2 mW of it in the SRAMs (estimate, typical-only SRAM views) | run 09, sign-off |
+| slice within 32,500 cycles on the workload set | 30,836 (read latency 64); 32,291 with latency 128 in a local variant of the workload case | bench, 287db43 and run 09 |
 | slice start to first filtered pixel at most 26 cycles | 25 | bench |
-| about 50,000 cells (limit file: 100,000) | 93,843 synthesized (estimate of the plan: 46,000) | run 07 |
-| sign-off | SIGNOFF FAIL: slack, electrical and IR drop fail; the other 25 groups pass (coverage 99% of lines, 98% of branches; mutants 90%, control 95%) | run 07, ce3bd9a |
+| about 50,000 cells (limit file: 100,000) | 93,843 synthesized (estimate of the plan: 46,000) | run 09 |
+| sign-off | SIGNOFF FAIL: slack (hold) and clocks (clock-pin slew) fail, electrical open; the other 24 groups pass (coverage 99% of lines, 98% of branches; mutants 90%, control 95%) | run 09, 9edd0f8 |
 
 ## RTL freeze
 
@@ -99,40 +103,43 @@ routing takes 12 threads and more than 30 GB of memory.
 
 ## Open
 
-- Timing: the ECO stage (`flow/eco.tcl`) has not yet finished on a routed
-  layout. On run 07 it stopped once on DRT-1231 (a pin the ECO had not
-  touched lost its access point), and was stopped by hand twice, once when
-  rerouting the neighbours' nets too left its router 4,259 violations after
-  the first pass, once in its second pass to time CI on an idle machine. The stage now repairs slew and capacitance with the test controls'
-  case analysis lifted, gives port-path hold misses a sized delay cell and
-  retries the router past DRT-1231 (a third attempt on run 07 met that pin
-  again and went on); the sign-off misses it targets are in
-  `signoff/pending`.
-- Slew: test_mode's net reached the 78 clock gates' SE pins unbuffered in
-  run 07 (1.68 ns at SS), because both modes hold it constant and no repair
-  stage lifted that. The flow now buffers it and repairs slew on the global
-  router's estimate with a 10% margin; run 08 has no slew miss on that
-  estimate (run 07: 88). Not yet confirmed on a routed layout.
-- IR drop: 5.7 to 5.8% at the writer's staging SRAMs in run 07, where the
-  last M7 band leaves no strap above them. The grid now has an M7 pair at
-  each core edge; the drop needs a routed layout to be read again. Sign-off
-  counts each SRAM's Liberty power (6.2 mW) plus the 2 mW of the limits
-  file, four times the specification's 2 mW per SRAM, so the figure is on
-  the high side.
-- Clock tree: on run 07's routed layout registers reach 64.6 ps from the
-  mean at TT, against the project's 44.4 ps budget (placement parasitics had
-  given 44.8 ps, the global router's estimate 66.8 ps). Fifteen clock gates
-  have registers spread over more than 130 um. Two trials judged on the
-  router's estimate (run 08) did not help: direct drive of the small gated
-  groups broke the clock-pin slew (216 ps), moving late gates up made the
-  spread worse (74.8 ps); a copy of each wide gate per region is the next
-  trial. Sign-off's own clock check (port registers within 44.4 ps of the
-  mean) passes.
+- Hold: five endpoints miss at FF on run 09's routed layout (-8.4 ps
+  worst). index_q[4] is a port register that hold repair leaves alone
+  (RSZ-0064); the delay cell ladder now mends it at global routing (commit
+  6d806e9, +11.2 ps on run 09's global routing database). u_fetch.read_valid
+  behind rd_rvalid moved from +15.1 ps on the router's estimate to -7.3 ps,
+  because routing moved the mean clock arrival that its input delay counts
+  from; a 25 ps margin on every input port's hold congested the global
+  route, so none is kept. The other three are within 1.5 ps.
+- The ECO stage (`flow/eco.tcl`) has not yet finished on a routed layout.
+  Its router runs a whole pass over the block even for a few changed nets
+  (about 45 minutes on 12 threads) and needs more passes to clean up; three
+  attempts on run 07 were stopped, and run 09 left no time for one.
+- Clock-pin slew: three registers of the lane-1 filter-1 gate lie across
+  texel bank 2 from their leaf buffer, and the router took their wire 30 um
+  round the bank (100.8 ps at TT). Five tree changes judged on the global
+  router's estimate fixed that leaf only by making other registers far later
+  (runs/09-full-pass.rst); the tree builder has to see the banks when it
+  forms clusters.
+- Slew: two clock gate SE pins on test_mode are 5% over the 320 ps limit on
+  run 09 (run 07: 180 pins). The repair at global routing now lifts the
+  test controls' case analysis (commit 825c479); not yet in a routed run.
+- IR drop: 2.95% on each rail in run 09 (run 07: 5.7 and 5.8%), with the M7
+  pair at each core edge. Sign-off counts each SRAM's Liberty power (6.2
+  mW) plus the 2 mW of the limits file, four times the specification's 2 mW
+  per SRAM, so the figure is on the high side.
+- Clock tree: registers reach 74.3 ps from the mean at TT on run 09's routed
+  layout, against the project's 44.4 ps budget (run 07: 64.6 ps). Seven tree
+  changes judged on the global router's estimate (runs 08 and 09) did not
+  bring it in. Sign-off's own check of port registers (26.6 ps) passes.
 - Synthesis merges the four identical write address and enable register
   sets of the texel banks into one (7 address and 2 enable flops for all
   eight banks; the 256 data flops stay apart). On run 07's routed layout
   that set reaches the banks' write address pins with +366 ps of setup at
   SS, so it stays.
+- A whole routed run takes about 5 hours (1 hour to detailed routing, 2.7
+  hours in the router, 45 minutes of sign-off), so the timing fixes have to
+  hold before detailed routing: the ECO adds at least one more router pass.
 - CI misses its 20-minute aim. The chains are now stitched right after
   global placement (commit 8d61067), so CI's flow ends at chain stitching
   and no longer waits for detailed placement. A clean-clone run of 8d61067
