@@ -140,17 +140,16 @@ routing takes 12 threads and more than 30 GB of memory.
 - A whole routed run takes about 5 hours (1 hour to detailed routing, 2.7
   hours in the router, 45 minutes of sign-off), so the timing fixes have to
   hold before detailed routing: the ECO adds at least one more router pass.
-- CI misses its 20-minute aim. The chains are now stitched right after
-  global placement (commit 8d61067), so CI's flow ends at chain stitching
-  and no longer waits for detailed placement. A clean-clone run of 8d61067
-  took 26.0 minutes with a routing run's placement stages beside it on the
-  same machine: synthesis 7 minutes, floorplan to scan insertion 3 (tap
-  insertion and its grid check 1.8), global placement 12, chain stitching 3
-  and the floorplan checks 1.3, with the function checks and the early run
-  beside them. Global placement is now the largest step. In that run the
-  mutants step failed once: `signoff` could not start its bench script
-  ("Text file busy", and the same on its own retry). Run again with
-  nothing else changed, the step passed; the fault was not seen before.
+- CI: an idle clean-clone run of commit 128ffec took 19.6 minutes, within
+  the 20-minute aim: synthesis 4.5 minutes, floorplan to scan insertion 2.5,
+  global placement 8.6, chain stitching 2.6 (the chains are now stitched
+  right after global placement, commit 8d61067) and the floorplan checks
+  1.2, with the function checks (10.2 minutes) and the early run beside
+  them. There is little slack left. An earlier run, with a flow run beside
+  it, took 26.0 minutes, and in that run the mutants step failed once:
+  `signoff` could not start its bench script ("Text file busy", and the
+  same on its own retry). Run again with nothing else changed, the step
+  passed; the fault has not been seen since.
 - The design has about twice the planned cell count; the die is twice the
   plan's area. The locked limits give 100,000 as the planned cell count, twice
   the specification's, which `signoff/pending` lists (`planned_cells`).
