@@ -172,7 +172,7 @@ see 104 to 105 ps and arrive 32 ps after the rest, the other 13 see 27 to
 the flow splits a leaf, and nothing in the flow looks at macros between a
 leaf buffer and its registers.
 
-Five changes to the tree were judged in scratch sessions, each from run
+Six changes to the tree were judged in scratch sessions, each from run
 09's detailed placement with the clock report on a full global route (TT),
 against the unchanged tree on the same route:
 
@@ -190,6 +190,9 @@ their outline overlaps (331 copies)
 registers whose box with their leaf buffer  67.2           110.7
 overlaps a macro moved to the nearest leaf
 of their gate that it does not (272 moved)
+as above, only to a leaf buffer (not an     62.6           54.7
+upper tree net), no farther than the old
+one and within 20 um (175 moved)
 ==========================================  =============  ==============
 
 Splitting more leaves fixes that leaf but adds load to the nets above them,
@@ -201,13 +204,19 @@ nets, which then have to reach round the banks themselves, and the lane-1
 address registers arrive 474.6 ps at TT. Moving only the registers that
 face a macro across their leaf buffer cures that leaf and brings the worst
 register in to 67.2 ps from the mean, but a lane-0 address leaf then
-reaches 110.7 ps. None of the five is in the flow; the tree builder has to
-see the banks when it forms the clusters, which is the next fix to try.
+reaches 110.7 ps: some registers had moved onto upper nets of the
+address load gate's tree, which also drive registers, up to 34 um away.
+Allowing only true leaves, no farther than the register's own leaf buffer
+and within 20 um, moves 175 registers and gives 54.7 ps of clock-pin slew
+and 62.6 ps from the mean, both better than the unchanged tree. That last
+step is in the flow from commit 28702fc, not yet in a routed run; the
+clock spread is still above the 44.4 ps budget.
 
 After run 09
 ------------
 
-Three changes to global routing followed, none of them in a routed run yet:
+Four changes followed, none of them in a routed run yet: the clock tree
+step above, and these three at global routing:
 
 - Port registers that the repair leaves with a hold miss get a delay cell
   from a ladder of buffers and hold cells, the one that leaves the worse of
@@ -225,5 +234,4 @@ Three changes to global routing followed, none of them in a routed run yet:
 
 Not run: the ECO stage on run 09 (it takes a whole pass of the router,
 about 45 minutes, and more passes to clean up, which this run left no
-time for), and a second whole sign-off run. The clock-pin slew has no fix
-in the flow yet.
+time for), and a second whole sign-off run.
