@@ -547,12 +547,8 @@ within 30 um, with the clock wires estimated on M5 and routed on M4 to M6. The
 SRAMs' clock pins are taken off the clock nets before the tree is built, so
 that the builder does not give them a macro tree of their own, and each SRAM
 then gets a buffer driven from the parent of the register leaf nearest its
-pins. A register with an SRAM between it and its leaf buffer moves to the
-nearest leaf buffer of the same gate that has none in between, if that one
-is no farther and within 20 um, because the router takes such a wire round
-the SRAM on the lower layers. Leaves whose registers spread over more than
-40 um are then split into groups of 25 um, each with its own copy of the
-leaf buffer.
+pins. Leaves whose registers spread over more than 40 um are split into groups
+of 25 um, each with its own copy of the leaf buffer.
 
 RTL freeze
 ~~~~~~~~~~

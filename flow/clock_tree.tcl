@@ -39,143 +39,6 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 30 \
   -repair_clock_nets
 
-# Clock leaves below a net, through buffers and inverters
-proc leaf_nets {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set leaf 1
-      } elseif {[regexp {^(BUF|CKINV|INV)} [$master getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-    if {$leaf} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "clock_tree: net [$net getName] has no driver"
-}
-
-# Registers across a macro from their leaf buffer
-# The builder clusters registers without regard to the register files, and
-# the router takes a leaf wire round a bank rather than over it. In run 09
-# three lane-1 filter registers lay west of texel bank 2 with their leaf
-# buffer east of it, and their wire went 30 um round the bank (100.8 ps of
-# clock-pin slew at TT). A register whose box with its leaf buffer overlaps
-# a macro moves to the nearest leaf of the same gate that is no farther,
-# within 20 um, and has no macro in between. On run 09's placement, judged
-# on the global router's estimate (TT), 175 registers moved, the clock-pin
-# slew went from 96.5 to 54.7 ps and the worst register from 74.8 to
-# 62.6 ps from the mean.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-# Whether the box spanned by two points overlaps a macro
-proc crosses_macro {x0 y0 x1 y1 boxes} {
-  set lx [expr {min($x0, $x1)}]
-  set hx [expr {max($x0, $x1)}]
-  set ly [expr {min($y0, $y1)}]
-  set hy [expr {max($y0, $y1)}]
-  foreach box $boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$hx > $bx0 && $lx < $bx1 && $hy > $by0 && $ly < $by1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Roots: the clock ports and every clock gate's output
-set roots {}
-foreach port {clk ring_clk} {
-  lappend roots [[$block findBTerm $port] getNet]
-}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend roots [[$inst findITerm GCLK] getNet]
-  }
-}
-
-# Register clock pins on a net
-proc register_clocks {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
-        && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-set leaf_limit 20
-set near_limit [dbu 20.0]
-set moved 0
-foreach root $roots {
-  set leaves [leaf_nets $root]
-  if {[llength $leaves] < 2} continue
-  set places {}
-  set counts {}
-  foreach leaf $leaves {
-    lassign [[net_driver $leaf] getAvgXY] found x y
-    dict set places $leaf [list $x $y]
-    dict set counts $leaf [llength [register_clocks $leaf]]
-  }
-  foreach leaf $leaves {
-    lassign [dict get $places $leaf] own_x own_y
-    foreach iterm [register_clocks $leaf] {
-      lassign [$iterm getAvgXY] found x y
-      if {![crosses_macro $x $y $own_x $own_y $macro_boxes]} continue
-      set own [expr {abs($x - $own_x) + abs($y - $own_y)}]
-      set best ""
-      set best_distance 0
-      dict for {other place} $places {
-        if {$other eq $leaf || [dict get $counts $other] >= $leaf_limit} continue
-        if {![string match clkbuf_leaf_* [[[net_driver $other] getInst] getName]]} continue
-        lassign $place other_x other_y
-        if {[crosses_macro $x $y $other_x $other_y $macro_boxes]} continue
-        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-        if {$distance > $own || $distance > $near_limit} continue
-        if {$best eq "" || $distance < $best_distance} {
-          set best $other
-          set best_distance $distance
-        }
-      }
-      if {$best eq ""} continue
-      $iterm disconnect
-      $iterm connect $best
-      dict incr counts $best
-      dict incr counts $leaf -1
-      incr moved
-    }
-  }
-}
-figure registers_moved_off_macro_crossings $moved
-
 # Wide leaves
 # Where the builder leaves a leaf buffer far from its registers, or its
 # registers far apart (small gated groups that placement scattered), the
@@ -261,6 +124,41 @@ figure leaf_buffer_clones $clones
 # of the register leaf whose buffer stands nearest its clock pins, so it is
 # clocked with the flops around it. Its two clock pins load 50 fF, as much as
 # 80 flops, which would slow a shared leaf well past the slew limit.
+proc leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set leaf 1
+      } elseif {[regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock_tree: net [$net getName] has no driver"
+}
+
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
 foreach {rclk net wclk wclk_net} [concat {*}$sram_clocks] {
