@@ -209,14 +209,21 @@ address load gate's tree, which also drive registers, up to 34 um away.
 Allowing only true leaves, no farther than the register's own leaf buffer
 and within 20 um, moves 175 registers and gives 54.7 ps of clock-pin slew
 and 62.6 ps from the mean, both better than the unchanged tree. That last
-step is in the flow from commit 28702fc, not yet in a routed run; the
-clock spread is still above the 44.4 ps budget.
+step went into the flow (commit 28702fc) and was run from run 09's
+placement through the tree, repair, shift-mode hold and global routing of
+the current flow. The own clock report on that global routing database
+(TT) gives 91.6 ps of clock-pin slew at a lane-0 address register and a
+lane-1 address register 98.8 ps from the mean, against 104.9 and 78.9 ps
+on run 09's own global routing, so judging the tree alone on a full global
+route was not enough. The step was taken out again (commit 657e733). The
+tree stays as in run 09; the clock-pin slew and the spread have no fix in
+the flow.
 
 After run 09
 ------------
 
-Four changes followed, none of them in a routed run yet: the clock tree
-step above, and these three at global routing:
+Three changes to global routing followed, none of them in a routed run
+yet:
 
 - Port registers that the repair leaves with a hold miss get a delay cell
   from a ladder of buffers and hold cells, the one that leaves the worse of
@@ -231,6 +238,21 @@ step above, and these three at global routing:
   has changed (OpenSTA aborted), which both hold procedures now avoid.
 - Slew repair at global routing lifts the test controls' case analysis
   (commit 825c479), for the two clock gate SE pins.
+
+The flow of commit fe377ba (these three changes, with the clock tree step
+that was later taken out) ran from run 09's detailed placement to global
+routing in a scratch build. The global routing stage ran through: round 1
+left -12.6 ps of setup and -3.3 ps of hold, round 2 +2.0 and -3.3 ps, the
+ladder gave index_q[4] an HB4xp67 (+12.1 ps hold, +164.3 ps setup), and the
+stage ended at +2.0 ps of setup and +5.0 ps of hold with no overflow.
+
+.. code-block:: text
+
+   flow: repair_round_1 setup -12.6 ps, hold -3.3 ps
+   flow: repair_round_2 setup 2.0 ps, hold -3.3 ps
+   flow: route_hold_cell_0 HB4xp67_ASAP7_75t_R before u_slice_ctrl.index_q[4]$_DFF_P_/D, hold 12.1 ps, setup 164.3 ps
+   flow: wns_ps 2.0
+   flow: hold_wns_ps 5.0
 
 Not run: the ECO stage on run 09 (it takes a whole pass of the router,
 about 45 minutes, and more passes to clean up, which this run left no

@@ -28,8 +28,8 @@ run 09 is the flow of commit 9edd0f8 on the RTL of commit 1e7f4fe, its
 final database and sign-off run from the same commit with `make ECO=0`;
 run 07 is the flow of commit 0c6e49c, sign-off at ce3bd9a. Sign-off
 figures are those of run 09's whole run unless a row says otherwise. The
-flow changes after 9edd0f8 (commits 6d806e9, ac25513, 825c479 and
-28702fc) have not been in a routed run.
+flow changes after 9edd0f8 (commits 6d806e9, ac25513 and 825c479) have
+not been in a routed run.
 
 | target (the specification's) | measured | from |
 |---|---|---|
@@ -117,12 +117,12 @@ routing takes 12 threads and more than 30 GB of memory.
   attempts on run 07 were stopped, and run 09 left no time for one.
 - Clock-pin slew: three registers of the lane-1 filter-1 gate lie across
   texel bank 2 from their leaf buffer, and the router took their wire 30 um
-  round the bank (100.8 ps at TT). The tree stage now moves each register
-  that faces a macro across its leaf buffer to a nearer leaf of its gate
-  with no macro in between (commit 28702fc): on run 09's placement and
-  the global router's estimate the slew goes from 96.5 to 54.7 ps and the
-  worst register from 74.8 to 62.6 ps from the mean. Not yet in a routed
-  run; five other tree changes were dropped (runs/09-full-pass.rst).
+  round the bank (100.8 ps at TT). Six tree changes were judged on run 09's
+  placement. The best on the tree alone moved each register that faces a
+  macro across its leaf buffer to a nearer leaf (54.7 ps on the global
+  router's estimate), but run through the whole flow to global routing it
+  gave 91.6 ps at another leaf and a worse spread, so it was taken out again
+  (commit 657e733). No fix is in the flow (runs/09-full-pass.rst).
 - Slew: two clock gate SE pins on test_mode are 5% over the 320 ps limit on
   run 09 (run 07: 180 pins). The repair at global routing now lifts the
   test controls' case analysis (commit 825c479); not yet in a routed run.
@@ -133,7 +133,7 @@ routing takes 12 threads and more than 30 GB of memory.
 - Clock tree: registers reach 74.3 ps from the mean at TT on run 09's routed
   layout, against the project's 44.4 ps budget (run 07: 64.6 ps). Eight tree
   changes judged on the global router's estimate (runs 08 and 09) did not
-  bring it in; the best, now in the flow, gives 62.6 ps there. Sign-off's own check of port registers (26.6 ps) passes.
+  bring it in. Sign-off's own check of port registers (26.6 ps) passes.
 - Synthesis merges the four identical write address and enable register
   sets of the texel banks into one (7 address and 2 enable flops for all
   eight banks; the 256 data flops stay apart). On run 07's routed layout
