@@ -254,6 +254,13 @@ stage ended at +2.0 ps of setup and +5.0 ps of hold with no overflow.
    flow: wns_ps 2.0
    flow: hold_wns_ps 5.0
 
+The flow of commit 47c2cba, with the tree as in run 09, then ran the same
+way. Both rounds gave run 09's figures, the slew repair found 141 nets
+over the limit (run 09: 140; the extra one is the test_mode branch that
+the lifted case analysis now shows), the ladder gave index_q[4] an
+HB4xp67 (+11.2 ps hold), and the stage ended at +1.5 ps of setup and
++5.0 ps of hold on the estimate.
+
 Not run: the ECO stage on run 09 (it takes a whole pass of the router,
 about 45 minutes, and more passes to clean up, which this run left no
 time for), and a second whole sign-off run.
