@@ -543,12 +543,26 @@ visits them leaf by leaf, so that neighbours in a chain share a clock buffer
 and need few hold buffers in shift mode.
 
 The clock tree is built by OpenROAD with leaf clusters of at most 16 flops
-within 30 um, with the clock wires estimated on M5 and routed on M4 to M6. The
+within 30 um, with the clock wires estimated on M5. Global routing keeps the
+tree's upper nets on M4 to M6 but routes the leaf nets, which reach the
+registers' pins, as signal nets (run 09's leaf guides lie on M1 to M4). The
 SRAMs' clock pins are taken off the clock nets before the tree is built, so
 that the builder does not give them a macro tree of their own, and each SRAM
 then gets a buffer driven from the parent of the register leaf nearest its
 pins. Leaves whose registers spread over more than 40 um are split into groups
 of 25 um, each with its own copy of the leaf buffer.
+
+The tree builder clusters registers without regard to the macros, so a leaf
+can have its buffer on one side of a texel bank and some registers on the
+other, and its wire then goes round the bank (run 09: 100.8 ps of clock-pin
+slew at TT, against 60 ps). A clock slew stage after the tree and its
+repairs routes the block globally, reads every register's clock-pin slew on
+that estimate at SS, and moves each register over 60 ps (about 55 ps at TT)
+to the nearest leaf buffer of the same gate on its side of every macro,
+within 20 um and no farther than its own buffer, whose registers all read
+under 50 ps and which then has at most 20; a register with no such leaf gets
+a new leaf buffer beside it, driven from its old buffer's input. The ECO on
+the routed layout does the same on the extracted wires.
 
 RTL freeze
 ~~~~~~~~~~

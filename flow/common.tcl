@@ -73,6 +73,21 @@ proc save_picture {path layers} {
   save_image -width 900 {*}$options $path
 }
 
+# Routing layers and the global router's capacity, the same for the clock
+# slew stage, global routing and the ECO
+proc routing_setup {} {
+  # Clock nets keep to M4 to M6, which the tree was sized for. The M7
+  # obstructions of the bands stay in place, so no wire enters a band.
+  set_routing_layers -signal M2-M7 -clock M4-M6
+
+  # M2 holds the follow-pins and every pin's access, and took two thirds of the
+  # detailed router's violations in run 04 at a global-route usage of 49%
+  # (M3 36%, M4 27%). Global routing keeps more of M2 free for pin access and
+  # moves the longer wires up.
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3-M7 0.25
+}
+
 # A one-line figure that the make rule prints
 proc figure {name value} {
   puts "flow: $name $value"
@@ -178,4 +193,235 @@ proc trim_hold_buffers {ladder} {
     }
   }
   return $trimmed
+}
+
+# Clock-pin slew
+# Sign-off holds each register's clock pin within 60 ps at the typical
+# corner. A leaf whose buffer stands on one side of a macro and some of its
+# registers on the other gets a wire round the macro, since leaf nets route
+# as signals on M2 up (run 09: 100.8 ps at TT at three registers of one
+# leaf, whose wire went 30 um round texel bank 2). The slow corner reads
+# 1.08 to 1.11 times the typical slew on these pins (run 09, routed), so
+# 60 ps there keeps about 5 ps below the limit. Each register over it moves
+# to the nearest leaf buffer of the same tree that stands on its side of
+# every macro, within 20 um and no farther than its own, whose registers
+# all read under 50 ps and which then has at most 20; where there is none,
+# the registers of one leaf over the bound get a new leaf buffer of their
+# own beside them, driven from the input of their old one. The clock slew
+# stage (flow/clock_slew.tcl) does this on the global router's estimate,
+# and the ECO again on the extracted wires.
+set clock_slew_bound 60.0
+set clock_slew_free 50.0
+set clock_leaf_limit 20
+set clock_near_limit 20.0
+
+# Clock pins of the registers and clock gates on a net (the SRAMs' clock
+# pins are rclk and wclk)
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Slews of the registers' clock pins, in ps, at the slower corner, read
+# once before any clock net changes
+proc read_clock_slews {} {
+  set slews {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq ""} {
+      error "eco: no slew at [get_full_name $pin]"
+    }
+    dict set slews [lindex [sta::sta_to_db_pin $pin] 0] $slew
+  }
+  return $slews
+}
+
+proc pin_slew {iterm} {
+  if {![dict exists $::clock_slews $iterm]} {
+    error "eco: no slew read at [[$iterm getInst] getName]/CLK"
+  }
+  return [dict get $::clock_slews $iterm]
+}
+
+proc worst_clock_slew {net} {
+  set worst 0.0
+  foreach iterm [register_clock_pins $net] {
+    set worst [expr {max($worst, [pin_slew $iterm])}]
+  }
+  return $worst
+}
+
+# Whether the box spanned by two points overlaps a macro
+proc crosses_macro {x0 y0 x1 y1 boxes} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The tree's root above a leaf: the clock port's net or a clock gate's output
+proc tree_root {net} {
+  for {set level 0} {$level < 20} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return $net
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+  error "eco: no clock root found above [$net getName]"
+}
+
+# Leaf nets below a root: nets that drive registers' clock pins
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[llength [register_clock_pins $net]]} {
+      lappend leaves $net
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+proc mend_clock_slew {prefix bound free leaf_limit near_limit} {
+  set near_limit [dbu $near_limit]
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  # Registers over the bound, by leaf net
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [register_clock_pins $net] {
+      if {[pin_slew $iterm] > $bound} {
+        dict lappend over [$net getName] $iterm
+      }
+    }
+  }
+  set moved 0
+  set buffers 0
+  dict for {name pins} $over {
+    set leaf [$block findNet $name]
+    set driver [net_driver $leaf]
+    lassign [$driver getAvgXY] found own_x own_y
+    set root [tree_root $leaf]
+    set siblings {}
+    foreach other [tree_leaves $root] {
+      if {$other eq $leaf || [dict exists $over [$other getName]]} continue
+      set other_driver [net_driver $other]
+      if {$other_driver eq "" || [worst_clock_slew $other] >= $free} continue
+      lappend siblings $other
+    }
+    set left {}
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      set own [expr {abs($x - $own_x) + abs($y - $own_y)}]
+      set best ""
+      set best_distance 0
+      foreach other $siblings {
+        if {[llength [register_clock_pins $other]] >= $leaf_limit} continue
+        lassign [[net_driver $other] getAvgXY] found other_x other_y
+        if {[crosses_macro $x $y $other_x $other_y $boxes]} continue
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$distance > $own || $distance > $near_limit} continue
+        if {$best eq "" || $distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      set slew [pin_slew $iterm]
+      if {$best eq ""} {
+        lappend left $iterm
+        continue
+      }
+      set pin_name "[[$iterm getInst] getName]/CLK"
+      $iterm disconnect
+      $iterm connect $best
+      figure ${prefix}_move_$moved [format "%s %.1f ps, from %s to %s, %.1f um from its buffer" \
+        $pin_name $slew $name [$best getName] [um $best_distance]]
+      incr moved
+    }
+    if {![llength $left]} continue
+    # A leaf buffer of their own, beside them, on the old buffer's input
+    set input [[$driver getInst] findITerm A]
+    set master [[$driver getInst] getMaster]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $left {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $left]
+    set buffer [odb::dbInst_create $block $master ${prefix}_leaf_$buffers]
+    set net [odb::dbNet_create $block ${prefix}_leaf_net_$buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $left {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    figure ${prefix}_leaf_$buffers [format "%s for %d registers of %s, from %.1f ps" \
+      [$master getName] $count $name [worst_clock_slew $leaf]]
+    incr buffers
+  }
+  return [list [dict size $over] $moved $buffers]
+}
+
+# Registers' clock pins over the bound
+proc clock_slew_misses {} {
+  set misses 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [register_clock_pins $net] {
+      if {[pin_slew $iterm] > $::clock_slew_bound} {
+        incr misses
+      }
+    }
+  }
+  return $misses
 }

@@ -48,8 +48,14 @@ set capacitance_misses [sta::max_capacitance_violation_count]
 figure routed_slew_misses $slew_misses
 figure routed_capacitance_misses $capacitance_misses
 
+# Clock-pin slew on the extracted wires (flow/common.tcl)
+set clock_slews [read_clock_slews]
+set clock_over [clock_slew_misses]
+figure routed_clock_slew_misses $clock_over
+
 # Met at both corners: the routed database goes on as it is
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slew_misses == 0 && $capacitance_misses == 0
+    && $clock_over == 0} {
   figure eco_changes none
   save_stage $flow_build/5_5_eco.odb
   exit
@@ -62,6 +68,13 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Clock-pin slew first, so that the repairs below see the new leaves
+lassign [mend_clock_slew eco_clock $clock_slew_bound $clock_slew_free $clock_leaf_limit $clock_near_limit] \
+  clock_leaves clock_moved clock_buffers
+figure eco_clock_leaves_mended $clock_leaves
+figure eco_clock_registers_moved $clock_moved
+figure eco_clock_buffers $clock_buffers
 
 # Slew and capacitance first, with a small margin on the extracted wires
 repair_design -slew_margin 5 -cap_margin 5

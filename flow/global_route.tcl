@@ -1,21 +1,11 @@
 # Global routing: signals on M2 to M7 around the M7 bands, no overflow allowed
 
 source flow/common.tcl
-load_stage $flow_build/4_3_shift_hold.odb constraints/func.sdc
+load_stage $flow_build/4_4_clock_slew.odb constraints/func.sdc
 set ::clock_tree_built 1
 read_sdc_strict constraints/func.sdc
 
-# Layers
-# Clock nets keep to M4 to M6, which the tree was sized for. The M7
-# obstructions of the bands stay in place, so no wire enters a band.
-set_routing_layers -signal M2-M7 -clock M4-M6
-
-# M2 holds the follow-pins and every pin's access, and took two thirds of the
-# detailed router's violations in run 04 at a global-route usage of 49%
-# (M3 36%, M4 27%). Global routing keeps more of M2 free for pin access and
-# moves the longer wires up.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3-M7 0.25
+routing_setup
 
 # Any overflow stops the stage
 file mkdir $flow_build/reports
@@ -27,6 +17,10 @@ global_route -congestion_iterations 100 \
 # picked again on it
 estimate_parasitics -global_routing
 read_sdc_strict constraints/func.sdc
+
+# Clock-pin slew on the router's estimate, as the clock slew stage left it
+set clock_slews [read_clock_slews]
+figure clock_slew_misses [clock_slew_misses]
 
 # Slew, setup and hold on the routed estimate
 # Routed wires and the routed clock move the arrivals by tens of picoseconds
@@ -71,6 +65,9 @@ detailed_placement
 global_route -end_incremental \
   -congestion_report_file $flow_build/reports/congestion_hold_cells.rpt
 estimate_parasitics -global_routing
+
+set clock_slews [read_clock_slews]
+figure clock_slew_misses_left [clock_slew_misses]
 
 report_checks -path_delay max -scenes slow
 report_checks -path_delay min -scenes fast
