@@ -353,6 +353,7 @@ proc mend_clock_slew {prefix bound free leaf_limit near_limit} {
       if {$other_driver eq "" || [worst_clock_slew $other] >= $free} continue
       lappend siblings $other
     }
+    set leaf_worst [worst_clock_slew $leaf]
     set left {}
     foreach iterm $pins {
       lassign [$iterm getAvgXY] found x y
@@ -406,7 +407,7 @@ proc mend_clock_slew {prefix bound free leaf_limit near_limit} {
       $iterm connect $net
     }
     figure ${prefix}_leaf_$buffers [format "%s for %d registers of %s, from %.1f ps" \
-      [$master getName] $count $name [worst_clock_slew $leaf]]
+      [$master getName] $count $name $leaf_worst]
     incr buffers
   }
   return [list [dict size $over] $moved $buffers]
