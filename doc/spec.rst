@@ -545,7 +545,8 @@ and need few hold buffers in shift mode.
 The clock tree is built by OpenROAD with leaf clusters of at most 16 flops
 within 30 um, with the clock wires estimated on M5. Global routing keeps the
 tree's upper nets on M4 to M6 but routes the leaf nets, which reach the
-registers' pins, as signal nets (run 09's leaf guides lie on M1 to M4). The
+registers' pins, as signal nets (in run 10, 95% of the leaf nets' guide
+boxes lie on M1 to M3). The
 SRAMs' clock pins are taken off the clock nets before the tree is built, so
 that the builder does not give them a macro tree of their own, and each SRAM
 then gets a buffer driven from the parent of the register leaf nearest its
