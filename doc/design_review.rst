@@ -46,7 +46,8 @@ Findings
      - the floorplan check on the placed database (CI) and on the routed
        layouts of runs 07 and 09; IR drop per rail at sign-off (run 07: 5.7%
        and 5.8% at the writer's SRAMs, east of the last band; run 09, with an
-       M7 pair at each core edge: 2.95% on each rail, within the 3% limit)
+       M7 pair at each core edge, and run 10: 2.95% on each rail, within the 3%
+       limit)
    * - R4
      - rst_n with 60 reads outstanding and a write burst 3 of 8 beats in leaves
        stale R beats and a misaligned write link after release.
@@ -70,7 +71,7 @@ Findings
        lasts at least two cycles.
      - the four-state simulation; gate-level runs from random and all-ones
        starts (sign-off's gatesim, passed on the placed netlist of run 04
-       and the final netlists of runs 07 and 09)
+       and the final netlists of runs 07, 09 and 10)
    * - R7
      - A 36-word update straddling slice_start, a setup change after the
        prefetch, and a slice_start during a running slice each latch or fetch

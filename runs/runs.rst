@@ -112,6 +112,20 @@ so.
      - 0 (router and sign-off's drc)
      - 15,224 um2 of cells (58.9%)
 
+   * - 10
+     - 2f7a725 from run 09's detailed placement (first start at 47c2cba,
+       lost to the machine running out of memory); final with ``ECO=0``,
+       sign-off at ea4f6f1
+     - final database, GDS and views without the ECO; whole sign-off run:
+       OPEN on slack (hold only), the other 27 groups pass; clock-pin slew
+       38.7 ps at TT
+     - +10.1 (sign-off, SS); +0.8 at global route
+     - 0
+     - -7.6 ps at FF, 8 endpoints (sign-off); +5.0 at global route
+     - 0
+     - 0 (router and sign-off's drc)
+     - 15,210 um2 of cells (58.9%)
+
 Run 06 is the first placement with the padded cells, the split tie nets and
 synthesis without inferred memories; it has no record of its own beyond these
 lines, from the CI log: global placement -15.2 ps, detailed placement +0.9 ps,
@@ -119,4 +133,5 @@ floorplan utilization 52.1%, chains as in run 04.
 
 Records: ``01-first-placement.rst``, ``02-timing-round.rst``,
 ``03-second-timing-round.rst``, ``04-first-route.rst``, ``05-route-m2.rst``,
-``07-full-pass.rst``, ``08-grid-slew-clock.rst``, ``09-full-pass.rst``.
+``07-full-pass.rst``, ``08-grid-slew-clock.rst``, ``09-full-pass.rst``,
+``10-clock-slew.rst``.
