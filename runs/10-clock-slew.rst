@@ -212,6 +212,31 @@ The earliest register is under the footprint gate
 (u_fetch.u_footprint.m_point[3]) and the latest under the lane-1 address
 load gate (u_lanes.g_address[1].u_address.fx[0]), as on the estimate above.
 
+ECO on the routed layout
+------------------------
+
+After the sign-off run, the ECO stage was started on run 10's routed
+database (commit ea4f6f1). On the extracted wires it found no clock-pin
+slew over its bound and no slew or capacitance miss, and its repair took
+hold from -5.9 to +3.1 ps with setup unchanged at +12.1 ps (both corners
+in one session):
+
+.. code-block:: text
+
+   flow: routed_hold_wns_ps -5.9
+   flow: routed_clock_slew_misses 0
+   flow: repaired_wns_ps 12.1
+   flow: repaired_hold_wns_ps 3.1
+   flow: eco_cells_placed 29
+   flow: eco_nets_rerouted 58
+
+Its router then ran a whole first pass over the block (41 minutes on 12
+threads) and stopped on a pin without an access point (DRT-1231) on a scan
+enable pin of an untouched register beside the new cells; the stage
+destroyed that net's wires and started the router again. That second
+round had not finished when this record was written, so the ECO's routed
+result is not known.
+
 What is left
 ------------
 
@@ -219,6 +244,6 @@ Hold: one port register at every corner and, at FF, six register file
 inputs and two registers within 1.5 ps. The ECO stage, which repairs on
 the extracted wires and now also moves registers whose clock-pin slew is
 over the bound, has still not run to completion on a routed layout (its
-router makes a whole pass over the block); it ran on run 09's routed
-database as far as its first repair, without the EST-0104 stop. The clock
+router makes a whole pass over the block, and on run 10 a second one after
+a pin lost its access point). The clock
 spread stays over the project's own budget.

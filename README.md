@@ -111,8 +111,12 @@ routing takes 12 threads and more than 30 GB of memory.
 - The ECO stage (`flow/eco.tcl`) has not yet finished on a routed layout.
   Its router runs a whole pass over the block even for a few changed nets
   (about 45 minutes on 12 threads) and needs more passes to clean up; three
-  attempts on run 07 were stopped, and runs 09 and 10 left no time for one.
-  On run 09's routed database it ran as far as its first repair.
+  attempts on run 07 were stopped. On run 10's routed database its repair
+  on the extracted wires took hold from -5.9 to +3.1 ps (29 new cells, 58
+  nets to reroute), but its router's first pass (41 minutes) stopped on a
+  pin that lost its access point beside the new cells (DRT-1231); the
+  second round had not finished when the records were written
+  (runs/10-clock-slew.rst).
 - Clock tree: registers reach 54.2 ps from the mean at TT on run 10's
   routed layout (63.7 at SS, 49.0 at FF), against the project's 44.4 ps
   budget (run 09: 74.3 ps). The latest hang on split leaf buffers whose
