@@ -233,9 +233,13 @@ in one session):
 Its router then ran a whole first pass over the block (41 minutes on 12
 threads) and stopped on a pin without an access point (DRT-1231) on a scan
 enable pin of an untouched register beside the new cells; the stage
-destroyed that net's wires and started the router again. That second
-round had not finished when this record was written, so the ECO's routed
-result is not known.
+destroyed that net's wires and started the router again. The second round
+was stopped by hand 37 minutes in, still in its first pass (1,133
+violations at 80%), because it could not have finished with the final
+database and its checks in the time left; the ECO's routed result is not
+known. Each round of this router costs a whole pass over the block, so the
+ECO needs its pin access kept (no new cell where it blocks a neighbour's
+pin) to finish in one.
 
 What is left
 ------------

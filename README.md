@@ -114,8 +114,8 @@ routing takes 12 threads and more than 30 GB of memory.
   attempts on run 07 were stopped. On run 10's routed database its repair
   on the extracted wires took hold from -5.9 to +3.1 ps (29 new cells, 58
   nets to reroute), but its router's first pass (41 minutes) stopped on a
-  pin that lost its access point beside the new cells (DRT-1231); the
-  second round had not finished when the records were written
+  pin that lost its access point beside the new cells (DRT-1231), and its
+  second round was stopped in its first pass for lack of time
   (runs/10-clock-slew.rst).
 - Clock tree: registers reach 54.2 ps from the mean at TT on run 10's
   routed layout (63.7 at SS, 49.0 at FF), against the project's 44.4 ps
