@@ -234,7 +234,7 @@ Its router then ran a whole first pass over the block (41 minutes on 12
 threads) and stopped on a pin without an access point (DRT-1231) on a scan
 enable pin of an untouched register beside the new cells; the stage
 destroyed that net's wires and started the router again. The second round
-was stopped by hand 37 minutes in, still in its first pass (1,133
+was stopped 37 minutes in, still in its first pass (1,133
 violations at 80%), because it could not have finished with the final
 database and its checks in the time left; the ECO's routed result is not
 known. Each round of this router costs a whole pass over the block, so the
