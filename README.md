@@ -23,8 +23,8 @@ ps at TT (run 09: 100.8 ps against 60) and no pin is over the slew limit.
 Figures come from the runs named in the table (see [runs/](runs/runs.rst)):
 run 10 is run 09's detailed placement (flow of commit 9edd0f8, RTL of
 commit 1e7f4fe) taken on by the flow of commit 2f7a725, its final database
-with `make ECO=0` and its sign-off run at commit ea4f6f1 (same flow, the
-pending list updated); run 09 is the flow of commit 9edd0f8, sign-off at
+with `make ECO=0` and its sign-off run at commit ea4f6f1 (whose flow
+differs only in one printed figure; the pending list updated); run 09 is the flow of commit 9edd0f8, sign-off at
 the same commit. Sign-off figures are those of run 10's whole run unless a
 row says otherwise. The ECO stage has not run to completion on a routed
 layout.
