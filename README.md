@@ -148,8 +148,10 @@ routing takes 12 threads and more than 30 GB of memory.
   the 20-minute aim: synthesis 4.5 minutes, floorplan to scan insertion 2.5,
   global placement 8.6, chain stitching 2.6 and the floorplan checks 1.2,
   with the function checks (10.2 minutes) and the early run beside them.
-  There is little slack left. A clean-clone run of commit ea4f6f1 passed in
-  28.5 minutes with run 10's sign-off run beside it (not idle). In an
+  A clean-clone run of commit d615edc with nothing beside it took 26.8
+  minutes (function checks 11.2), over the aim; the cause has not been
+  looked into. A run of ea4f6f1 with run 10's sign-off run beside it took
+  28.5. In an
   earlier run the mutants step failed once: `signoff` could not start its
   bench script ("Text file busy", and the same on its own retry). Run again
   with nothing else changed, the step passed; the fault has not been seen
