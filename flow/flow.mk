@@ -28,11 +28,13 @@ stage_env = FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen \
   TAP_CELL=$(call orfs_var,TAP_CELL_NAME) \
   DONT_USE="$(DONT_USE)"
 
-# Synthesis
+# Synthesis. ORFS makes 1_2_yosys.v and 1_2_yosys.sdc in one rule that is
+# not grouped, so under make -j both would run Yosys in the same folder at
+# once (seen: a corrupt memory dump); its own make gets one job.
 $(SYNTH_ODB): flow/config.mk $(SDC_FILES) $(wildcard $(RTL_DIR)/*.sv)
 	@mkdir -p $(FLOW_LOGS)
 	@echo "synth: $(RTL_DIR)"
-	@$(ORFS) synth > $(FLOW_LOGS)/1_synth.log 2>&1 || (tail -30 $(FLOW_LOGS)/1_synth.log; exit 1)
+	@$(ORFS) -j1 synth > $(FLOW_LOGS)/1_synth.log 2>&1 || (tail -30 $(FLOW_LOGS)/1_synth.log; exit 1)
 
 $(FLOW_BUILD)/1_synth.rpt: $(SYNTH_ODB) flow/synth_report.tcl flow/common.tcl
 	@$(stage_env) SYNTH_ODB=$(SYNTH_ODB) $(OPENROAD) flow/synth_report.tcl > $(FLOW_LOGS)/1_synth_report.log 2>&1 \
