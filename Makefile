@@ -1,6 +1,6 @@
 # moonfish_lsr
 
-.PHONY: synth floorplan place route gds views signoff clean test ci cases model bench xcheck test-xcheck
+.PHONY: synth floorplan place route gds views signoff clean test ci cases model bench xcheck test-xcheck unit-size
 
 include flow/flow.mk
 
@@ -49,6 +49,15 @@ test-xcheck: xcheck
 
 ci:
 	bash scripts/ci.sh
+
+# Cells, flops and area by unit from the synthesized netlist (the tables in
+# the specification, Physical design, Size by unit)
+unit-size: $(FLOW_BUILD)/1_synth.rpt
+	@mkdir -p $(FLOW_BUILD)/reports
+	@ODB=$(SYNTH_ODB) SYNTH_REPORT=$(FLOW_BUILD)/1_synth.rpt REPORT=$(FLOW_BUILD)/reports/unit_size.rpt \
+	  LIBS="$(call orfs_var,WC_NLDM_LIB_FILES) $(call orfs_var,ADDITIONAL_LIBS)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) scripts/unit_size.tcl > $(FLOW_LOGS)/unit_size.log 2>&1; \
+	  status=$$?; grep "^unit_size:" $(FLOW_LOGS)/unit_size.log; exit $$status
 
 # Sign-off: the command on the final layout, then our own checks. Both run,
 # and either one failing fails the target.

@@ -104,6 +104,7 @@ from package registries.
 | `make test-own-checks` | each own check on a bad input, where it must fail |
 | `make ci-flow` | synthesis through scan chain stitching and the floorplan and scan check, with its failure tests |
 | `make cases` | regenerates `tests/cases/` from the model |
+| `make unit-size` | cells, flops and cell area by unit from the synthesized netlist, into `build/flow/reports/unit_size.rpt` (the tables of the specification, Physical design) |
 
 `build/` holds every flow and check output and is never committed. Detailed
 routing takes 12 threads and more than 30 GB of memory.
