@@ -6,7 +6,7 @@ $(FLOW_BUILD)/5_5_eco.spef: $(FLOW_BUILD)/5_5_eco.odb flow/extract.tcl flow/comm
 	@$(stage_env) EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/5_5_extract.log 2>&1 \
 	  || (tail -30 $(FLOW_LOGS)/5_5_extract.log; exit 1)
 
-# Setup recovery by Vt before it, on the same parasitics
+# Setup and hold recovery by Vt before it, on the same parasitics
 $(eval $(call stage,5_5_setup,$(FLOW_BUILD)/5_5_eco.spef,setup_vt))
 
 $(FLOW_BUILD)/5_6_leakage.odb: $(FLOW_BUILD)/5_5_setup.odb $(FLOW_BUILD)/5_5_eco.spef flow/leakage.tcl flow/common.tcl $(SDC_FILES)

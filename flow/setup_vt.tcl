@@ -1,4 +1,4 @@
-# Setup recovery by Vt on the ECO's database: no wire moves
+# Setup and hold recovery by Vt on the ECO's database: no wire moves
 
 source flow/common.tcl
 load_stage $flow_build/5_5_eco.odb constraints/func.sdc
@@ -68,6 +68,62 @@ foreach path $paths {
 }
 figure setup_vt_swaps $swaps
 figure setup_after_ps [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+# Hold recovery, on the extracted wires that the ECO's repair could only
+# estimate. On run 11's routed database the ECO's repair read +3.0 ps at FF
+# on its estimate, and the extracted result -0.11 ps at one scan input
+# (u_filter.across[46]/SI, driven straight from a register's QN with 36 ps
+# of clock skew against it). Endpoints under the same 3 ps get the cells of
+# their path one Vt slower, the launching register included (its twin has
+# the same pins, and only its clock-to-output changes), where setup at SS
+# keeps the 5 ps margin, or the worst it started from, and no other hold
+# slack falls.
+proc slower {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+set hold_target 3.0
+set setup_floor [expr {min($setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+set hold_paths {}
+foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_target] {
+  set cells {}
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+    lappend cells [get_full_name [get_cells -of_objects $pin]]
+  }
+  lappend hold_paths [list [get_full_name [get_property $end endpoint]] $cells]
+}
+figure hold_paths [llength $hold_paths]
+set hold_swaps 0
+foreach path $hold_paths {
+  lassign $path endpoint cells
+  set pin [get_pins $endpoint]
+  foreach name $cells {
+    if {[get_property $pin slack_min] >= $hold_target} break
+    set master [get_property [get_cells $name] ref_name]
+    if {[regexp {^(ICG|DFFASR)} $master]} continue
+    set twin [slower $master]
+    if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+    set hold [get_property $pin slack_min]
+    set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor
+        || [get_property $pin slack_min] <= $hold
+        || [sta::time_sta_ui [sta::worst_slack_cmd min]] < min($worst_hold, $hold_target)} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    figure hold_vt_$hold_swaps [format "%s %s to %s, %s at %.2f ps" $name $master $twin $endpoint [get_property $pin slack_min]]
+    incr hold_swaps
+  }
+}
+figure hold_vt_swaps $hold_swaps
+figure setup_final_ps [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 figure hold_after_ps [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 save_stage $flow_build/5_5_setup.odb
