@@ -7,17 +7,16 @@ ASAP7, with its ten register-file SRAM macros inside. It runs its core on clk at
 10 ns, and it takes its supply on M9. What the ports do is in the Moonfish-LSR
 interface, and the function behind them in the Moonfish-LSR specification.
 
-Every figure below comes from run 10 (record "Run 10: the clock slew stage"),
-whose routed layout was made by the flow of commit 2f7a725 and judged by
-sign-off at commit ea4f6f1, unless it names run 11. The hand-off views and
-their read-back figures were first written from run 10's final database by
-``make views`` at commit 810465a. Run 11 (record "Run 11: hold margins before
-detailed routing") is the first layout that passes sign-off, at commit 0eda86f.
-Its views were rebuilt by ``make views`` at commit 51aef57 and read back as
-before: the LEF is 219.942 x 146.610 um with 624 pins and the 12 M7 bands
-open, the func SDC reads setup +5.6 ps and hold +10.7 ps at SS, and the SS
-and FF models lie within 7.5 and 7.9 ps of the block's own port timing
-(rd_rready, output fall).
+Run 12 (record "Run 12: release 1.0, make signoff from a clean checkout") is
+the release build: ``make signoff`` from a clean checkout at commit 7bb8a42,
+SIGNOFF PASS. Its views were built by that run and read back: the LEF is
+219.942 x 146.610 um with 624 pins and the 12 M7 bands open, the func SDC
+reads setup +5.7 ps and hold +22.4 ps at SS, and the SS and FF models lie
+within 7.5 and 7.9 ps of the block's own port timing (rd_rready, output
+fall). Other figures below come from run 10 (record "Run 10: the clock slew
+stage", sign-off at commit ea4f6f1) unless they name run 11 or run 12; run
+12 has the same placement and routed wires as run 11, and differs from it
+only by the ECO's cells and Vt swaps.
 
 Hand-off views
 --------------
@@ -260,17 +259,14 @@ Their limits:
 Power
 -----
 
-On the workload at TT the block draws 120.2 mW, of which 81.2 mW is in the ten
-register files (sign-off, estimate from the register files' typical-only view).
+On the workload at TT the block draws 118.8 mW in run 12, of which 81.2 mW is in
+the ten register files and 1.32 mW is leakage (sign-off, estimate from the
+register files' typical-only view).
 
 Open items
 ----------
 
-- Run 11 passes sign-off (setup +5.04 ps at SS, hold +2.96 ps at FF), so
-  slice_index and the other inputs need no more hold than their budget of 0.
-  Its final database has not yet had the leakage stage, and the release
-  build from a clean checkout has not been run.
-- The registers reach up to 65.1 ps from the mean clock arrival at SS (55.7
-  ps at TT) on run 11, over the project's own budget of 44.4 ps (sign-off's
-  port skew checks pass).
+- The registers reach up to 66.5 ps from the mean clock arrival at SS (56.8
+  ps at TT) in run 12, over the project's own budget of 44.4 ps (sign-off's
+  port skew checks pass: 34.5 ps at the port registers).
 - Power and IR drop rest on the register files' typical-only view.

@@ -587,6 +587,21 @@ register files' clock pins. The pin's figure replaces its clock's, so the
 same stage keeps the clock's setup uncertainty there, and it drops both
 before it reports its figures.
 
+After detailed routing three stages work on the routed database, each timed
+on extracted wires. The timing ECO repairs hold, slew and capacitance with
+both corners loaded and routes only the nets it changed, with every other
+net held as special wiring, and checks that no untouched wire moved. Its
+repair can only estimate the nets it changes. The setup and hold recovery
+then reads the ECO's own extraction: cells of setup paths under 5 ps at SS
+go one Vt faster where no hold slack at FF falls below 3 ps, and cells of
+hold paths under 3 ps at FF, the launching register included, go one Vt
+slower where setup keeps its 5 ps. The leakage stage last moves every cell it
+can to a higher Vt while every endpoint keeps 10 ps of setup at SS and 3 ps
+of hold at FF and TT, or what it had if that was less, and keeps the clock
+network's cells. ASAP7's Vt variants of a cell
+share its footprint and pins (the leakage stage checks every pair in use),
+so these two stages move no wire and the ECO's extraction still holds.
+
 Size by unit
 ~~~~~~~~~~~~
 

@@ -137,6 +137,18 @@ so.
      - 0
      - 0 (router and sign-off's drc)
      - 15,378.9 um2 of cells (59.4%)
+   * - 12
+     - 7bb8a42 (clean clone of 9e39dd0, moved to 7bb8a42 before the setup
+       and hold recovery); ``make -j2 signoff``, the release build
+     - final database, GDS and views with the ECO (17 cells, 34 nets), setup
+       and hold recovery (2 registers to RVT) and leakage stage; whole
+       sign-off run: SIGNOFF PASS, 29 groups
+     - +7.5 (sign-off, SS); +0.8 at global route
+     - 0
+     - +4.4 ps at FF (sign-off)
+     - 0
+     - 0 (router and sign-off's drc)
+     - 15,379.0 um2 of cells (59.4%)
 
    * - 11-eco
      - ECO stage of 2423350 (routing in ten regions) on run 10's routed
@@ -160,4 +172,4 @@ Records: ``01-first-placement.rst``, ``02-timing-round.rst``,
 ``03-second-timing-round.rst``, ``04-first-route.rst``, ``05-route-m2.rst``,
 ``07-full-pass.rst``, ``08-grid-slew-clock.rst``, ``09-full-pass.rst``,
 ``10-clock-slew.rst``, ``11-eco-run10.rst`` (the ECO stage on run 10's routed
-database), ``11-hold-margins.rst``.
+database), ``11-hold-margins.rst``, ``12-release.rst``.

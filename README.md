@@ -7,51 +7,75 @@ the display controller's slice buffer. It is one flat hard macro in ASAP7 with
 ten SRAM macros, clocked at the panel pixel rate of 1.125 GHz (888 ps, SS
 0.63 V 100 C).
 
-![signal wiring of run 11: M2 to M4 as density, M5 to M7 in colour, M7 bands hatched](runs/routed_layers.png)
+![signal wiring of run 12, the release: M2 to M4 as density, M5 to M7 in colour, M7 bands hatched](runs/routed_layers.png)
 
-Run 11 is **SIGNOFF PASS**: the whole `signoff run` at commit 0eda86f
-passed all 28 groups that apply, with setup +5.04 ps at SS and hold +2.96
-ps at FF. The RTL is frozen (see below). Hold, which run 10 missed by up to
-7.6 ps, closes with margins for the port registers and the register files
-before detailed routing; the ECO now routes only the nets it changed (18
-cells, 35 nets in under 5 minutes on 12 threads), and a setup recovery by
-Vt takes back the 0.06 ps that one-corner timing found at a port path. One
-of the project's own targets is still missed: the clock tree's spread
-against its 44.4 ps budget (65.1 ps at SS), which stands in
-`signoff/pending` after three attempts. The design is therefore not yet
-signed off: that needs `make signoff` from a clean checkout to give SIGNOFF
-PASS with the own checks passing, and Release 1.0 has not been built (see
-Open).
+Run 12 is the release build: `make signoff` from a clean checkout, with an
+empty `build/`, rebuilt the block from committed files to GDS (ECO, setup
+and hold recovery and leakage stages included) and gave **SIGNOFF PASS**
+(29 groups) at the final Vt mix, with slices within 32,291 cycles. Every
+target of the specification below is met. Of the project's own checks,
+scan shift, the four-state reset check, Vt mix, utilization and the
+floorplan check pass; the clock report misses the project's own clock
+spread budget, which is not a target of the specification, so `make
+signoff` exits with an error and that item stays open in `signoff/pending`.
 
-Figures come from the runs named in the table (see [runs/](runs/runs.rst)).
-Run 11 is run 09's detailed placement (flow of commit 9edd0f8, RTL of
-commit 1e7f4fe) taken on by the flow of commit 26e6d63 to detailed routing,
-then through the ECO of commit 51aef57 and the setup recovery of commit
-bb6e185 to its final database and GDS (`make LEAKAGE=0`); its sign-off run
-is at commit 0eda86f. The leakage stage has run on it only as a trial (see
-Open). Run 11 has never been rebuilt in one piece from a clean checkout.
+Figures come from run 12, built from commit 7bb8a42 (record
+[runs/12-release.rst](runs/12-release.rst), table in
+[runs/](runs/runs.rst)); the documentation around it was committed after.
 
 | target (the specification's) | measured | from |
 |---|---|---|
-| core clock 888 ps at SS, setup | met: WNS +5.04 ps at SS, TT +126.4 ps, FF +187.8 ps | run 11, sign-off |
-| hold at every corner, 8 ps | met: +2.96 ps at FF, +8.47 ps at TT, +10.71 ps at SS (run 10: -7.6 ps at FF) | run 11, sign-off |
-| ring clock 10 ns, asynchronous | met with over 5 ns of margin | run 11, sign-off |
-| modes func and shift | both timed at SS, TT and FF; shift setup +5.07 ns, shift hold +3.73 ps at FF | run 11, sign-off |
-| full scan and clock gating | 17,904 scan flops in 8 chains (7 x 2,443 or 2,444 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the final netlist | run 11 |
-| port budgets (445, 355, 490, 4000 ps) | in the SDC with `at_mean_arrival`; sign-off's port skew items pass | run 11, sign-off |
-| outline 1.5:1, 52% starting utilization | die 219.9 x 146.6 um (32,246 um2, the locked goal), 52.1% at floorplan, 59.4% final (15,378.9 um2 of cells) | run 11 |
-| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI and on the routed layout | run 11 |
-| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,437 tracks (33.5%), no signal wire in a band; the LEF leaves them open | run 11 |
-| M1 to M7 signals, M8 and M9 power | signal wires on M2 to M7, zero router violations; grid to M9 | run 11, sign-off |
-| Vt mix: SLVT at most 25%, RVT at least 35% | SLVT 6.8%, LVT 25.3%, RVT 67.9% (before leakage recovery) | run 11 |
-| clock-pin slew within 60 ps at TT (sign-off's rule for ASAP7) | met: 38.9 ps at TT | run 11, sign-off |
-| clock tree (own budget: every register within 5% of the period of the mean arrival) | misses: 65.1 ps from the mean at SS (55.7 at TT, 50.5 at FF) against 44.4 ps, after three attempts | run 11, own clock report |
-| static IR drop within 3% per rail | met: 2.96% on VDD and on VSS at the writer's SRAMs (estimate: each SRAM counts 8.2 mW, see Open) | run 11, sign-off |
-| power | 119.9 mW on the workload at TT, 81.2 mW of it in the SRAMs, leakage 1.44 mW (estimate, typical-only SRAM views) | run 11, sign-off |
-| slice within 32,500 cycles on the workload set | 32,291 at the planned read latency of 128 cycles (run 10's 30,836 was at 64) | bench at 43b3cba, sign-off |
-| slice start to first filtered pixel at most 26 cycles | 25 | bench |
-| about 50,000 cells (limit file: 100,000, the corrected plan) | 93,843 synthesized, 17,908 flops, 13,256.9 um2 of cells; by unit in the specification (Physical design, Size by unit); the plan made no estimate per unit (its total: 46,000); 2,436 cells of lane 1 copies to recover after release | run 09's synthesis of 1e7f4fe, `scripts/unit_size.tcl` |
-| sign-off | SIGNOFF PASS, 28 groups (coverage 99.1% of lines, 98.4% of branches; mutants 90%, control 95%) | run 11, 0eda86f |
+| core clock 888 ps at SS, setup | met: WNS +7.5 ps at SS, TT +126.5 ps, FF +182.8 ps | run 12, sign-off |
+| hold at every corner (8 ps of uncertainty) | met: +4.4 ps at FF, +12.6 ps at TT, +22.4 ps at SS | run 12, sign-off |
+| ring clock 10 ns, asynchronous | met with over 5 ns of margin | run 12, sign-off |
+| modes func and shift | both timed at SS, TT and FF; shift setup +4.94 ns, shift hold +4.4 ps at FF | run 12, sign-off |
+| full scan and clock gating | 17,904 scan flops in 8 chains (7 x 2,443 or 2,444 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the final netlist | run 12, own check |
+| port budgets (445, 355, 490, 4000 ps) | in the SDC with `at_mean_arrival`; sign-off's port skew items pass | run 12, sign-off |
+| outline 1.5:1, 52% starting utilization | die 219.9 x 146.6 um (32,246 um2, the locked goal), 52.1% at floorplan, 59.4% final (15,379.0 um2 of cells) | run 12 |
+| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI and on the routed layout | run 12, own check |
+| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,437 tracks (33.5%), no signal wire in a band; the LEF leaves them open | run 12, own check |
+| M1 to M7 signals, M8 and M9 power | signal wires on M2 to M7, zero router violations; grid to M9 | run 12, sign-off |
+| Vt mix: SLVT at most 25%, RVT at least 35% | SLVT 0.5%, LVT 4.4%, RVT 95.1% after leakage recovery (first closed database: 6.8%, 25.3%, 67.9%) | run 12, own check |
+| leakage at TT, first closed and final database | cell leakage 125.4 to 27.0 uW; with the SRAMs 1,414.4 to 1,316.0 uW (estimate) | run 12, `make leakage-report` |
+| clock-pin slew within 60 ps at TT (sign-off's rule for ASAP7) | met: 38.5 ps at TT | run 12, sign-off |
+| static IR drop within 3% per rail | met: 2.96% (estimate: each SRAM counts 8.2 mW, see Open) | run 12, sign-off |
+| power | 118.8 mW on the workload at TT, 81.2 mW of it in the SRAMs, leakage 1.32 mW (estimate, typical-only SRAM views) | run 12, sign-off |
+| slice within 32,500 cycles on the workload set | 32,291 at the planned read latency of 128 cycles | run 12, sign-off's bench |
+| slice start to first filtered pixel at most 26 cycles | 25 | run 12, sign-off's bench |
+| about 50,000 cells (limit file: 100,000, the corrected plan) | 93,843 synthesized, 17,908 flops, 13,256.9 um2 of cells; by unit in the specification (Physical design, Size by unit; `make unit-size`); the plan made no estimate per unit (its total: 46,000); 2,436 cells of lane 1 copies to recover | run 12's synthesis of 1e7f4fe's RTL |
+| sign-off | SIGNOFF PASS, 29 groups, in `make signoff` from a clean checkout (coverage 99.1% of lines, 98.4% of branches; mutants 90%, control 95%) | run 12 |
+| project's own clock budget: every register within 5% of the period of the mean arrival | misses: 66.5 ps from the mean at SS (56.8 at TT, 51.3 at FF) against 44.4 ps, after three attempts; not a target of the specification, and sign-off's clock checks pass | run 12, own clock report |
+
+## Release 1.0
+
+- Build: run 12, `make -j2 signoff` on a clean clone of commit 9e39dd0,
+  moved forward to commit 7bb8a42 before its setup and hold recovery stage
+  (only that stage's script and files that no stage reads changed), so the
+  database is the build of 7bb8a42. The detailed placement is byte for
+  byte run 09's and the routed database run 11's.
+- Verdict of `make signoff`: SIGNOFF PASS, 29 groups (not applicable:
+  frozen, antenna, rebuilt, levels, faults); own checks pass except the
+  clock report (66.5 ps from the mean at SS against the project's 44.4 ps).
+- `signoff run signoff/moonfish_lsr.toml --release`: started after `make signoff` ended; its verdict is not yet recorded here.
+- Leakage, first closed database (after the ECO and setup and hold
+  recovery) against the final one, at TT from the same tool and extraction:
+
+  | figure | first closed | final |
+  |---|---|---|
+  | SLVT cells / area | 6,605 (6.8%) / 801.9 um2 | 447 (0.5%) / 54.7 um2 |
+  | LVT cells / area | 24,511 (25.3%) / 7,352.8 um2 | 4,266 (4.4%) / 817.5 um2 |
+  | RVT cells / area | 65,816 (67.9%) / 7,224.3 um2 | 92,219 (95.1%) / 14,506.9 um2 |
+  | cell leakage at TT | 125.4 uW | 27.0 uW |
+  | with the SRAMs (estimate) | 1,414.4 uW | 1,316.0 uW |
+  | setup WNS at SS | +5.4 ps | +5.5 ps |
+  | hold WNS at FF / TT | +3.0 / +8.5 ps | +4.4 / +12.6 ps |
+
+- Hand-off views from the final database, each read back: LEF equal to the
+  die with the 12 M7 bands open, SS and FF Liberty within 7.5 and 7.9 ps of
+  the block's own port timing, SDC of both modes read without a warning,
+  netlist, SPEF per corner, GDS (`make views`; notes in doc/integration.rst).
+- Open: the clock spread against the project's own budget; the items under
+  Open below.
 
 ## RTL freeze
 
@@ -111,8 +135,8 @@ routing takes 12 threads and more than 30 GB of memory.
 
 ## Open
 
-- Clock tree: registers reach 65.1 ps from the mean arrival at SS on run
-  11's routed layout (55.7 at TT, 50.5 at FF) against the project's own
+- Clock tree: registers reach 66.5 ps from the mean arrival at SS on run
+  12's routed layout (56.8 at TT, 51.3 at FF; run 11: 65.1 at SS) against the project's own
   budget of 44.4 ps. Three attempts missed: repeaters for split leaf
   buffers, copies of the scattered clock gates and trimming the tree
   builder's delay buffers (runs/10-clock-slew.rst, runs/11-hold-margins.rst).
@@ -120,29 +144,24 @@ routing takes 12 threads and more than 30 GB of memory.
   its delay buffers above the gates overshoot on the routed wires, and the
   late registers under the ungated tree have no delay buffer above them.
   The row stands in `signoff/pending`; sign-off's own clock checks pass.
-- Release: run 11 reused run 09's detailed placement, and its final input
-  came from stages run one by one, so `make signoff` from a clean checkout
-  has not been run on the current flow. The leakage stage ran on run 11
-  only as a trial, and sign-off at the final Vt mix has not been run.
-- Hand-off views: `make views` built them from run 11's final database and
-  read each back (LEF equal to the die, SS and FF models within 7.5 and 7.9
-  ps of the block's own port timing). The Liberty models carry no derates, since OpenSTA writes none:
-  the block's derates take up to 41.2 ps at a port at SS (integration notes,
-  Timing models).
-- The ECO stage as committed now (commits 2423350 to 4403468) is newer than
-  the one that made run 11 (51aef57): it estimates the nets its repairs
-  change, which the older one did not (on run 10's database the older code
-  left setup at -38.6 ps and hold at -9.6 ps once extracted; on run 11 it
-  changed 35 nets, and the re-extraction and sign-off found no miss). On run
-  10's database the new stage left hold at -6.3 ps at FF (index_q[3], whose
-  net it changed and put back, so it was timed on an estimate), makes no
-  second pass on its own extracted result, and gave different repairs in two
-  runs of the same input (runs/11-eco-run10.rst).
+- Hand-off views: the Liberty models carry no derates, since OpenSTA writes
+  none: the block's derates take up to 41.2 ps at a port at SS (integration
+  notes, Timing models).
+- ECO stage: it makes no second pass on its own extracted result. On run
+  11's and run 12's routed database its repair read +3.0 ps of hold at FF
+  on its estimate and -0.11 ps once extracted, at one scan input; the setup
+  and hold recovery stage after it closed that with two register Vt swaps
+  (+3.02 ps). A miss that no Vt change on its path can fix would stay for
+  sign-off to find. On run 10's database an earlier version of the stage
+  gave different repairs in two runs of the same input
+  (runs/11-eco-run10.rst); on run 11's routed database two runs gave the
+  same 17 cells and 34 nets.
 - The hold margins cost setup on the read data port paths: the margin
-  repair put two HB4xp67 cells on some of them, and run 11's worst setup
-  path at SS is such a path (+5.0 ps after the setup recovery, run 10 had
-  +10.1 ps).
-- Detailed routing takes 2.6 to 3.1 hours and up to 38.4 GB on 12 threads:
+  repair put two HB4xp67 cells on some of them, and such paths are the
+  worst at SS (run 11: +5.0 ps after the setup recovery; run 12's sign-off:
+  +7.5 ps; run 10 had +10.1 ps).
+- Detailed routing takes 2.6 to 3.1 hours and up to 38.4 GB on 12 threads
+  (run 12: 2 h 40 min, 38.1 GB):
   its first three iterations reroute the whole die, and two thirds of the
   first pass's violations are end-of-line keep-outs on M2 at pin access
   (runs/11-hold-margins.rst).
@@ -167,6 +186,10 @@ routing takes 12 threads and more than 30 GB of memory.
   sets of the texel banks into one. On run 07's routed layout that set
   reaches the banks' write address pins with +366 ps of setup at SS, so it
   stays.
+- `make -j2 signoff` once ran Yosys twice in one folder (ORFS's rule for
+  its two synthesis outputs is not grouped); ORFS's own make now gets one
+  job. The failure tests of the own checks, the leakage stage, the views
+  and the ECO last ran on run 11's build, not on run 12's.
 - The final stage's own output timing reads 14 to 15 ps earlier arrivals
   at output ports than OpenSTA on the netlist with the same SPEF (tf_ready,
   rd_rready on run 10); sign-off's figures are unaffected.
