@@ -174,11 +174,17 @@ database and read each back:
 - SS Liberty: 1,760 figures within the limits, worst 0.0 ps at inputs and
   7.5 ps at rd_rready (output fall); FF: worst 7.9 ps at rd_rready.
 
+The release run
+---------------
+
+- ``signoff run signoff/moonfish_lsr.toml --release`` ran after this run's
+  own checks, on the same build folder, and gave **SIGNOFF PASS**: 29
+  groups passed, the record's 17 items among them (not applicable: frozen,
+  antenna, rebuilt, levels, faults), exit 0, at 10:15.
+
 What was not run
 ----------------
 
-- ``signoff run --release`` was started after this run's own checks; its
-  verdict is in the README's Release 1.0 section if it finished.
 - The failure tests (``make test-own-checks``, ``test-leakage``,
   ``test-views``, ``test-eco``) were not repeated on this build; they last
   ran on run 11's.

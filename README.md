@@ -56,7 +56,11 @@ Figures come from run 12, built from commit 7bb8a42 (record
 - Verdict of `make signoff`: SIGNOFF PASS, 29 groups (not applicable:
   frozen, antenna, rebuilt, levels, faults); own checks pass except the
   clock report (66.5 ps from the mean at SS against the project's 44.4 ps).
-- `signoff run signoff/moonfish_lsr.toml --release`: started after `make signoff` ended; its verdict is not yet recorded here.
+- `signoff run signoff/moonfish_lsr.toml --release` on run 12's build,
+  after `make signoff`: **SIGNOFF PASS**, 29 groups passed, the record's
+  17 items among them (not applicable: frozen, antenna, rebuilt, levels,
+  faults), exit 0, at 10:15 on 2026-12-22. Its report stayed in that
+  build's folder, which is not kept (no log is committed).
 - Leakage, first closed database (after the ECO and setup and hold
   recovery) against the final one, at TT from the same tool and extraction:
 
