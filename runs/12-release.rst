@@ -186,8 +186,9 @@ What was not run
 ----------------
 
 - The failure tests (``make test-own-checks``, ``test-leakage``,
-  ``test-views``, ``test-eco``) were not repeated on this build; they last
-  ran on run 11's.
+  ``test-views``, ``test-eco``) were not repeated on this build; they ran
+  on run 11's and later on run 13's, which repeats this build
+  (``13-rebuild.rst``).
 - The ECO's trial on run 11's routed database (same repairs) and the own
   per-corner pre-checks were run beside this build in a scratch folder, and
   are not part of it.

@@ -150,6 +150,18 @@ so.
      - 0 (router and sign-off's drc)
      - 15,379.0 um2 of cells (59.4%)
 
+   * - 13
+     - 6106571 (the same flow files as 7bb8a42); ``make -j2 signoff`` on a
+       clean clone on a replaced machine
+     - as run 12, with the same figures; whole sign-off run: SIGNOFF PASS,
+       29 groups; ``--record`` and ``--release`` runs after it: SIGNOFF PASS
+     - +7.5 (sign-off, SS)
+     - 0
+     - +4.4 ps at FF (sign-off)
+     - 0
+     - 0 (router and sign-off's drc)
+     - 15,379.0 um2 of cells (59.4%)
+
    * - 11-eco
      - ECO stage of 2423350 (routing in ten regions) on run 10's routed
        database; final stage at 2423350
@@ -172,4 +184,5 @@ Records: ``01-first-placement.rst``, ``02-timing-round.rst``,
 ``03-second-timing-round.rst``, ``04-first-route.rst``, ``05-route-m2.rst``,
 ``07-full-pass.rst``, ``08-grid-slew-clock.rst``, ``09-full-pass.rst``,
 ``10-clock-slew.rst``, ``11-eco-run10.rst`` (the ECO stage on run 10's routed
-database), ``11-hold-margins.rst``, ``12-release.rst``.
+database), ``11-hold-margins.rst``, ``12-release.rst``, ``13-rebuild.rst`` (the
+release build repeated on a replaced machine).

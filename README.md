@@ -19,6 +19,12 @@ floorplan check pass; the clock report misses the project's own clock
 spread budget, which is not a target of the specification, so `make
 signoff` exits with an error and that item stays open in `signoff/pending`.
 
+Run 13 built the same files again from a clean clone of commit 6106571 on a
+replaced machine: the same SIGNOFF PASS with the same figures, the failure
+tests of the own checks, leakage stage, views and ECO on its build, and
+`signoff run --release` on it passed; `runs/signoff.csv` holds its figures
+([runs/13-rebuild.rst](runs/13-rebuild.rst)).
+
 Figures come from run 12, built from commit 7bb8a42 (record
 [runs/12-release.rst](runs/12-release.rst), table in
 [runs/](runs/runs.rst)); the documentation around it was committed after.
@@ -74,6 +80,11 @@ Figures come from run 12, built from commit 7bb8a42 (record
   | setup WNS at SS | +5.4 ps | +5.5 ps |
   | hold WNS at FF / TT | +3.0 / +8.5 ps | +4.4 / +12.6 ps |
 
+- Rebuilt as run 13 from a clean clone of commit 6106571 (the same flow
+  files) on a replaced machine in 2 hours: `make signoff` gave SIGNOFF PASS
+  with run 12's figures, and `signoff run --release` on that build gave
+  SIGNOFF PASS, 29 groups, at 15:00 on 2026-12-22; its figures are the
+  record in `runs/signoff.csv`.
 - Hand-off views from the final database, each read back: LEF equal to the
   die with the 12 M7 bands open, SS and FF Liberty within 7.5 and 7.9 ps of
   the block's own port timing, SDC of both modes read without a warning,
@@ -165,7 +176,8 @@ routing takes 12 threads and more than 30 GB of memory.
   worst at SS (run 11: +5.0 ps after the setup recovery; run 12's sign-off:
   +7.5 ps; run 10 had +10.1 ps).
 - Detailed routing takes 2.6 to 3.1 hours and up to 38.4 GB on 12 threads
-  (run 12: 2 h 40 min, 38.1 GB):
+  (run 12: 2 h 40 min, 38.1 GB; run 13, on a faster machine: 55 minutes,
+  37.6 GB):
   its first three iterations reroute the whole die, and two thirds of the
   first pass's violations are end-of-line keep-outs on M2 at pin access
   (runs/11-hold-margins.rst).
@@ -192,8 +204,9 @@ routing takes 12 threads and more than 30 GB of memory.
   stays.
 - `make -j2 signoff` once ran Yosys twice in one folder (ORFS's rule for
   its two synthesis outputs is not grouped); ORFS's own make now gets one
-  job. The failure tests of the own checks, the leakage stage, the views
-  and the ECO last ran on run 11's build, not on run 12's.
+  job. The failure tests of the own checks, the leakage stage, the views,
+  the ECO and the pictures ran on run 13's build (17 checks, each failing on
+  its bad input), not on run 12's, which run 13 repeats figure for figure.
 - The final stage's own output timing reads 14 to 15 ps earlier arrivals
   at output ports than OpenSTA on the netlist with the same SPEF (tf_ready,
   rd_rready on run 10); sign-off's figures are unaffected.
