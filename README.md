@@ -192,12 +192,14 @@ routing takes 12 threads and more than 30 GB of memory.
 - Throughput: at the planned read latency of 128 cycles the fetch stalls
   take 433 to 1,510 cycles of a slice (32,291 at most, against 32,500), so
   the latency is not hidden in full as the plan assumed.
-- CI: clean-clone runs of commit 51aef57 (26.5 minutes, with the ECO and
-  sign-off beside it) and of commit 3f193f8 (23.7 minutes, with an ECO trial
-  beside it) passed, over the 20-minute aim. The critical path is
-  the flow (synthesis 6.5 minutes, global placement 8.6 to 12.6 minutes on
-  4 threads), beside the function checks (11.2 minutes). An idle run of
-  commit 128ffec took 19.6 minutes.
+- CI: on the replaced machine, `.ci/run` on a clean clone of commit
+  20c8914 with an empty home folder, the machine otherwise idle, passed in
+  12.0 minutes (720 s, 6 of 6 steps), under the 20-minute aim; the function
+  checks took 8.8 minutes and the flow to scan chain stitching with the
+  early run beside it 11.7. On the machine before it, clean-clone runs took
+  19.6 minutes idle (commit 128ffec) and 23.7 to 26.5 minutes with other
+  runs beside them (commits 3f193f8, 51aef57); with a run beside it CI can
+  still pass 20 minutes.
 - Synthesis merges the four identical write address and enable register
   sets of the texel banks into one. On run 07's routed layout that set
   reaches the banks' write address pins with +366 ps of setup at SS, so it
