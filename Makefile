@@ -3,6 +3,7 @@
 .PHONY: synth floorplan place route gds views signoff clean test ci cases model bench xcheck test-xcheck unit-size
 
 include flow/flow.mk
+include flow/slice_crc.mk
 
 synth: $(FLOW_BUILD)/1_synth.rpt
 
