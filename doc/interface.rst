@@ -196,11 +196,46 @@ address     name                 bits  description
 8D          OVERRUN_COUNT        8     slice_start pulses ignored in this slice,
                                        saturating
 8E          STATUS_SEQ           8     snapshots since the ring's reset, modulo 256
+8F..92      SLICE_CRC            32    CRC-32 of the slice's write data beats
+                                       (release 1.1 only; release 1.0 reads 0)
 ==========  ===================  ====  ============================================
 
 SLICE_CYCLES counts from the edge that samples slice_start high to the edge
 that samples the last write response's handshake, so a slice whose last
 response is handshaken in cycle t after the slice_start cycle reads t.
+
+Slice signature
+~~~~~~~~~~~~~~~
+
+From release 1.1, SLICE_CRC lets a checker compare a whole slice with a known
+image by reading four bytes over the ring, without reading the slice buffer
+back. It is the CRC-32 of IEEE 802.3 as zlib computes it (reflected
+polynomial 0xEDB88320, initial value 0xFFFFFFFF, result complemented) over
+every W beat of the slice in the order of the beats' handshakes, each beat
+taken as 16 bytes with wr_wdata[7:0] first. Since the beats go out pass by
+pass, blocks left to right and lines top to bottom, a checker gets the same
+value by running zlib's crc32 over the slice's bursts in that order. For
+example, a slice whose 15,360 beats are all zero reads 0x644B46ED (and
+0xCA23D77C if only its last beat's wr_wdata[0] were 1).
+
+=================================  ==========================================
+event                              SLICE_CRC
+=================================  ==========================================
+W handshake during a slice         the beat enters the CRC, whatever the
+                                   burst's write response says later
+last write response of a slice     the snapshot takes the CRC with the
+                                   other status, and the CRC starts again
+                                   from 0xFFFFFFFF for the next slice
+slice_start while a slice runs     ignored, the running CRC goes on
+rst_n low in mid-slice             no snapshot of the cut slice, the next
+                                   slice starts from 0xFFFFFFFF
+ring_rst_n low                     reads 0 until the next snapshot
+ring write to 8F..92               ignored
+=================================  ==========================================
+
+Reading SLICE_CRC takes four frames. To detect a snapshot that lands between
+them, read STATUS_SEQ before and after the four bytes and read again if it
+changed, as for every multi-byte status register.
 
 Resets and first accesses
 -------------------------

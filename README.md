@@ -18,6 +18,9 @@ scan shift, the four-state reset check, Vt mix, utilization and the
 floorplan check pass; the clock report misses the project's own clock
 spread budget, which is not a target of the specification, so `make
 signoff` exits with an error and that item stays open in `signoff/pending`.
+Release 1.0 therefore meets every target of the specification with SIGNOFF
+PASS, and it is not signed off by the project's own definition, `make
+signoff` passing, while the clock spread row stands.
 
 Run 13 built the same files again from a clean clone of commit 6106571 on a
 replaced machine: the same SIGNOFF PASS with the same figures, the failure
