@@ -3,7 +3,12 @@
 .PHONY: synth floorplan place route gds views signoff clean test ci cases model bench xcheck test-xcheck unit-size
 
 include flow/flow.mk
+
+# The ECO's own rules stay out of the release's rules run on the ECO's folder
+ifndef ECO_INNER
 include flow/slice_crc.mk
+include flow/slice_crc_signoff.mk
+endif
 
 synth: $(FLOW_BUILD)/1_synth.rpt
 

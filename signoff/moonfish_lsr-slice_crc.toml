@@ -8,12 +8,13 @@ design = "eco/design.json"
 [vars]
 flow = "build/flow"
 eco = "build/eco"
+odb = "build/eco/final.odb"
 
 # The patched RTL synthesized with the release's settings is the reference
 # for equivalence
 [files]
 synth = "$eco/flow/orfs/results/asap7/moonfish_lsr/base/1_2_yosys.v"
-odb = "$eco/final.odb"
+odb = "$odb"
 gds = "$eco/final.gds"
 
 [[mode]]
