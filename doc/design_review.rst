@@ -248,3 +248,63 @@ Findings
        take up to 1,510 cycles of a slice there, within the 1,780-cycle
        margin.
      - workload (bench_max_slice_cycles 32,291 against 32,500)
+
+Slice signature ECO
+-------------------
+
+The plan of the slice signature, made as an ECO on release 1.0's database
+for release 1.1, had the same kind of review against the requirements and
+the release's own records. Its four findings and their cover:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The writer's clock gate opens only for busy, pixel_valid, reserve,
+       wr_bvalid or reset. At the panel cadence the writer idles for over
+       1,300 cycles before the next slice is latched, so a CRC loaded at
+       slice start keeps slice 1's remainder and slice 2 reports slices 1
+       and 2 together. Only the first slice after rst_n is right.
+     - serious
+     - The CRC register is loaded with its initial value at the slice end
+       edge, where busy_q still holds the gate open, and by the core reset.
+       Two assertions on the free-running clock check that the gate is open
+       then and that no beat meets the reload.
+     - bench runs of several slices in a row with idle cycles between them,
+       each slice's SLICE_CRC checked against the model (patched bench,
+       Verification)
+   * - E2
+     - 64 new clk scan flops added to the nearest chains make one or two of
+       them 2,475 or 2,476 long against 2,443 or 2,444, and the floorplan
+       check fails on clk chains that differ by more than one flop.
+     - serious
+     - The chains are rebalanced at their seams to 2,452 or 2,453 flops.
+     - floorplan check and scan shift simulation on the ECO's routed
+       database (``make eco-own-checks``)
+   * - E3
+     - Runs 07, 09 and 12 put the worst drop (2.95 to 2.96%) at the staging
+       SRAMs on the east edge, fed by one M7 pair. The CRC there adds about
+       1.4 mA, roughly 1 mV against 0.28 mV of margin.
+     - serious
+     - The CRC network and register are placed west of the last M7 band,
+       and sign-off's drop is run on the placed ECO before routing.
+     - sign-off's ir group on the placed ECO (``make eco-ir-placed``) and in
+       the ECO's sign-off run
+   * - E4
+     - Hanging new flops on the writer's leaf buffers changes those leaf
+       nets and the W data registers' clock wires, and wr_wready and the
+       128 W data nets gain a load and are rerouted whole. The W data
+       registers capture from wr_wready at FF with 4.4 ps of hold left, the
+       class that moves most after routing (up to 19.9 ps).
+     - serious
+     - New flops get new leaf buffers driven from an existing leaf's input
+       net, so no existing register's clock wire changes. Repair may work on
+       every path whose slack the ECO moved, same-footprint Vt swaps first.
+     - sign-off hold at SS, TT and FF in both modes on the ECO's database;
+       the ECO's report of existing registers whose clock wire changed

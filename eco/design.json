@@ -73,15 +73,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=workload",
-      "+case=conflicts",
-      "+case=edges",
-      "+case=backpressure",
-      "+case=reset_core",
-      "+case=reset_ring",
-      "+case=ring",
-      "+case=tf_protocol",
-      "+case=homogeneous"
+      "+case=workload +root=build/eco/src",
+      "+case=conflicts +root=build/eco/src",
+      "+case=edges +root=build/eco/src",
+      "+case=backpressure +root=build/eco/src",
+      "+case=reset_core +root=build/eco/src",
+      "+case=reset_ring +root=build/eco/src",
+      "+case=ring +root=build/eco/src",
+      "+case=tf_protocol +root=build/eco/src",
+      "+case=homogeneous +root=build/eco/src",
+      "+case=signature +root=build/eco/src"
     ]
   },
   "spec": "doc/spec.rst",

@@ -60,6 +60,25 @@ step cases cases_current
 step xcheck make --no-print-directory test-xcheck
 step function signoff_partial build/ci/function.out --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 
+# Release 1.1's patched copy: its bench on the ECO's configuration
+eco_bench() {
+  make --no-print-directory eco-source || return 1
+  signoff run signoff/moonfish_lsr-slice_crc.toml --only lock,design,bench --out build/signoff/ci_eco_bench | tee build/ci/eco_bench.out
+  test "${PIPESTATUS[0]}" -eq 0 && grep -Eq "^SIGNOFF (PARTIAL|OPEN)" build/ci/eco_bench.out
+}
+step eco_bench eco_bench
+
+# The patched copy's cases must equal what its patched generator writes
+eco_cases_current() {
+  local scratch=build/ci/eco_cases
+  rm -rf $scratch
+  mkdir -p $scratch
+  cp -r build/eco/src/model build/eco/src/tests $scratch/
+  python3 $scratch/tests/cases/generate.py && diff -r build/eco/src/tests/cases $scratch/tests/cases
+}
+step eco_cases eco_cases_current
+step eco_model python3 -m pytest -q -p no:cacheprovider build/eco/src/model
+
 flow_start=$SECONDS
 if wait $flow_pid; then
   passed=$((passed + 1))
