@@ -415,3 +415,304 @@ cannot set it there either. Along a line du/dx has the sign of a term that
 does not depend on x and is linear in y, so the service rule that u grows along
 lines 0 and 7 makes u grow along every line, and the margin of 8/64 texel
 exceeds the reciprocal's error. No run of the bench sets it in either lane.
+
+Release 1.1
+-----------
+
+Release 1.1 adds SLICE_CRC, the CRC-32 of a slice's W beats, at status
+addresses 8F to 92. Release 1.0's bench, model and cases stay in the repository
+as they are. The bench change is ``eco/slice_crc_bench.patch``, which
+``make eco-source`` applies together with the RTL patch to a copy in
+``build/eco/src``. The patched bench keeps the nine runs above, adds the run
+``signature`` and reads SLICE_CRC after every slice end. Its sign-off
+configuration takes the file lists and the runs from ``eco/design.json``:
+
+.. code-block:: sh
+
+   make eco-source
+   signoff run signoff/moonfish_lsr-slice_crc.toml --only lock,design,bench --out build/signoff/bench
+
+Each run in ``eco/design.json`` carries ``+root=build/eco/src``. The bench then
+reads its case files from ``<root>/tests/cases/<case>/`` instead of
+``tests/cases/<case>/``, so it still runs from the project root but takes the
+patched copy's cases. Without the plusarg the root is the project root, as in
+release 1.0.
+
+Expected values
+~~~~~~~~~~~~~~~
+
+The patched model computes the CRC of each finished slice with
+``zlib.crc32`` over the slice's W bytes in handshake order. The bursts go pass
+by pass, blocks left to right and lines top to bottom, pixel 4n of a burst
+sits in bits 31:0 of beat n, and wr_wdata[7:0] is the first byte of a beat.
+The model also has a one-step update of a 128-bit beat, with 160-input parity
+rows built the same way as the writer's XOR network. Its tests compare that
+update with zlib on random beats and registers, on each single data bit, on
+sequences of 1 to 200 beats and on a whole slice of 15,360 beats.
+
+The generator writes a fourth file, ``crc.hex``, next to the other three of
+each case. It holds one line per finished slice, in the order in which the
+slices end, with the slice index in bits 39:32 and the expected SLICE_CRC in
+bits 31:0. A slice cut by rst_n has no line. CI regenerates the patched copy's
+cases and requires them to equal the files in the copy.
+
+A slice whose beats are all zero gives 0x644B46ED. That is the second line of
+``crc.hex`` in ``reset_core`` (slice 71, all layers stale) and in
+``reset_ring`` (slice 81, on the reset setup), which makes both easy to check
+by hand.
+
+SLICE_CRC readout
+~~~~~~~~~~~~~~~~~
+
+After a slice ends, the bench queues six read frames back to back: STATUS_SEQ
+(8E), 8F, 90, 91, 92 and STATUS_SEQ again. It assembles SLICE_CRC with 8F as
+bits 7:0 and then looks at the two STATUS_SEQ values. The expected count is
+the number of slices finished since the last ring reset, modulo 256.
+
+==============================  ==============================================
+STATUS_SEQ before and after     bench action
+==============================  ==============================================
+different                       torn read, the six frames are sent again
+both at the expected count      the value is compared with the next line of
+                                ``crc.hex``
+both one below it               the snapshot has not arrived yet, so the value
+                                must equal the last SLICE_CRC read (0 after a
+                                ring reset), and the frames are sent again
+anything else                   failure
+==============================  ==============================================
+
+A run fails after more than 100 repeated readouts. When the value has
+settled, the bench also requires the line's slice index to be that of the
+finished slice, and prints a line such as::
+
+   slice 3 (index 32): SLICE_CRC b6763876, 1 torn and 0 early reads repeated
+
+The readout takes place at these points:
+
+- WAIT_DONE, ahead of the status readout.
+- SLICE and SLICE_NOW, right after the slice_start pulse, when the previous
+  slice ended without a WAIT_DONE. The readout then has a watchdog of 20,000
+  cycles and runs while the new slice writes.
+- RING_RESET, before ring_rst_n falls, for a finished slice not yet read.
+- END, for a last slice not yet read. END then fails if ``crc.hex`` has lines
+  left, and prints the number of slices read and of torn reads repeated.
+
+A readout fails when more than one slice has finished since the previous one,
+so no slice goes unread. Because ``crc.hex`` is read line by line, a missing or
+short file fails at the first slice that has no line. The status readout's
+probe of an unused address now reads 93 instead of 8F, and ``ring`` writes
+and reads 93 where it used 8F.
+
+Commands and write slave modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======  ==================  ======================================================
+opcode  command             bench action
+======  ==================  ======================================================
+09      WRITE_MODE          back-pressure [0], errors on the next slice [1], long
+                            WREADY stalls [2], DECERR in place of SLVERR [3], seed
+                            [31:24]
+10      TEXEL               wait until no read is outstanding, then XOR [55:40]
+                            into bits 15:0 of the source texel at byte address
+                            [39:0] (a mask of 0 restores the texture)
+======  ==================  ======================================================
+
+Long stalls act on top of the back-pressure mode. A stall starts on about
+one cycle in 64 and holds WREADY low for 1 to 64 cycles. The check that
+WRITE_STALLS reads 0 without write back-pressure is skipped while long stalls
+are on. With DECERR, the write responses of the slice that follows the
+WRITE_MODE carry DECERR (3) instead of SLVERR (2). The generator accepts
+DECERR only together with the error option.
+
+TEXEL acts on the read slave. A read beat whose address matches bits 39:5 of
+the texel address gets the mask in bits 15:0 of texel [4:2] of the beat, and
+the model applies the same change in its texel lookup. The bench waits for
+the outstanding reads to complete first, so that no read in flight sees part
+of the change. Reads fetched ahead of a slice can still see the old texture,
+so the generator requires the changed texel's 64-byte block to stay out of
+pass 0's reads in all slices of the case.
+
+The signature run
+~~~~~~~~~~~~~~~~~
+
+``signature`` runs four slices at a read latency of 64 on the workload setup.
+Layer 1 is placed at scale 1 with its centre on whole texels, so each pixel of
+pass 1 copies one texel.
+
+=====  =====  ======================================================  ==========
+slice  index  conditions                                              SLICE_CRC
+=====  =====  ======================================================  ==========
+1      30     fresh sets, no write stalls                             02FF9E4E
+2      31     slice_start as soon as slice 1 ends (SLICE with no      581EB2D3
+              gap), on kept sets, while slice 1's CRC is read
+3      32     1,400 cycles after slice 2's status readout, random     B6763876
+              AW, W and B back-pressure with long WREADY stalls,
+              DECERR on every write response
+4      30     slice 1 again on fresh sets after 3,000 idle cycles,    3473FBE2
+              with texel 0x12_3523_FDC0 of layer 1 XORed with 0x8080
+=====  =====  ======================================================  ==========
+
+The gap before slice 3 is longer than the writer's idle time of over 1,300
+cycles between slices at the panel cadence. The generator picks the texel so
+that it changes one pixel of pass 1 and no other pixel, and it requires all
+passes to be served, the kept sets to be 0, F, F and 0, slice 3 to report
+WRITE_ERROR and the CRCs of slices 1 and 4 to differ.
+
+Required cases
+~~~~~~~~~~~~~~
+
+=================================  =============  ==============================================
+case                               run            how
+=================================  =============  ==============================================
+several slices in a row with       signature      slices 1 and 2 back to back, then 1,400 and
+idle cycles between them                          3,000 idle cycles before slices 3 and 4
+                                   workload,      four and eight slices in a row, each started
+                                   homogeneous    after the previous status readout
+rst_n alone in mid-slice, then     reset_core     rst_n low for 8 cycles in slice 70, which has
+the next slice's CRC                              no line, then slice 71 in the first allowed
+                                                  cycle must read 0x644B46ED and slice 72 its
+                                                  own value
+ring_rst_n alone in mid-slice      reset_ring     ring_rst_n low for 3 ring cycles in the middle
+                                                  of a frame during slice 80, whose CRC is then
+                                                  read and compared after its end
+ignored slice_start                tf_protocol    two SLICE_NOW pulses (indices 99 and 98) about
+                                                  20 and 40 cycles into slice 20, whose CRC must
+                                                  match the model's, which ignores them
+write back-pressure and write      backpressure   random AW, W and B back-pressure in both
+error responses                                   slices, SLVERR on every response of slice 201
+                                   signature      slice 3, long WREADY stalls and DECERR
+8F to 92 after ring_rst_n          reset_ring     all four read 0 right after the ring reset,
+                                                  before any snapshot (see Open items)
+8F to 92 written over the ring     ring           A5 written before the first slice reads back
+                                                  0, and 5A written after slice 90 reads back
+                                                  slice 90's bytes (11, F4, 54, 33)
+one changed pixel                  signature      slice 4 against slice 1
+=================================  =============  ==============================================
+
+Bench results
+~~~~~~~~~~~~~
+
+We ran the patched bench of commit 4b8e0ab with the sign-off command above,
+without ``-j``, on a shared machine. Lock, design and bench passed, and all
+ten runs printed BENCH PASS. The bench group took 46 s and the runs summed
+28.6 s (rtl_simulation_s), with ``signature`` at 3.2 s for 134 us simulated.
+The figures are those of release 1.0 (bench_slice_cycles 32,291 from
+``workload``, first pixel 25 cycles).
+
+============  ===========  ==========  ===========  ==========
+run           slices read  torn reads  early reads  wall time
+============  ===========  ==========  ===========  ==========
+workload      4            4           0            3.3 s
+conflicts     2            2           0            2.8 s
+edges         2            2           0            1.8 s
+backpressure  2            2           0            2.2 s
+reset_core    2            2           0            2.4 s
+reset_ring    3            3           0            2.1 s
+ring          2            2           0            1.9 s
+tf_protocol   4            4           0            3.0 s
+homogeneous   8            8           0            6.1 s
+signature     4            4           0            3.2 s
+============  ===========  ==========  ===========  ==========
+
+In ``signature``, slice 3 took 43,655 cycles with 12,436 write stall cycles
+and status 08 (WRITE_ERROR), against 31,136 cycles and no write stalls for
+slice 2. The patched model's tests pass (``python3 -m pytest -q
+build/eco/src/model``, 22 passed in 3.2 s, of which 6 are new).
+
+The readout fails on bad input. With one digit of slice 31's line in a copy of
+``signature``'s ``crc.hex`` changed, the run stops with ``BENCH FAIL
+SLICE_CRC reads 581eb2d3, expected 581eb2d2 (slice 2, index 31)``. A scratch
+copy of the patched RTL whose CRC is reloaded by the core reset alone (not at
+slice end) fails ``signature``, ``reset_core`` and ``workload`` at their second
+slice read, for example ``SLICE_CRC reads 4a990554, expected 581eb2d3``.
+Neither copy is kept.
+
+Open items
+~~~~~~~~~~
+
+Status registers after a ring reset that follows a finished slice
+   The interface states that the status registers read 0 after ring_rst_n
+   until the next slice ends. In a local Verilator build with the kit's cell
+   models (as under Running the bench), a ring reset that follows a finished
+   slice leaves them holding the old snapshot. We checked this with a scratch
+   copy of ``ring`` that stops after slice 90's WAIT_DONE, holds ring_rst_n low
+   for three ring cycles and reads 83, on both releases:
+
+   ======================================  =======  ==================  ========
+   build                                   release  ring_reset falls    83 reads
+                                                    at edge after
+                                                    ring_rst_n rises
+   ======================================  =======  ==================  ========
+   Verilator, kit cell models              1.1      first               5A
+   Verilator, kit cell models              1.0      first               5A
+   Verilator, sign-off bench build         1.1      (not traced)        00
+   Verilator, sign-off bench build         1.0      (not traced)        00
+   Icarus, Yosys netlist, kit cell models  1.1      second              00
+   Icarus, Yosys netlist, kit cell models  1.0      second              00
+   ======================================  =======  ==================  ========
+
+   With release 1.1 under Verilator, ring_rst_n falls at 42,853.217 ns and
+   rises at 42,883.217 ns. While it is low, u_status_cdc's copy clock runs and
+   byte 3 of the copy goes from 5A to 00 at 42,858.217 ns. At the next rising
+   ring_clk edge, 42,888.217 ns, stage 1's QN rises and stage 2's QN falls in
+   the same time step, so ring_reset is released one edge early, and the copy
+   clock rises in that step as well. A monitor triggered by that copy clock
+   edge still sees clear at 1, but the copy register's process sees 0
+   and loads src_data, so byte 3 ends the step at 5A and the read that
+   completes at 42,998.217 ns returns 5A. Release 1.0 does the same at 42,138.217 ns, and
+   ``signature`` extended in the same way reads 1E (slice 4's index) at
+   133,868.217 ns. In the sign-off bench build the same read returns 00, and a
+   read that expects the old 5B in a longer copy of ``ring`` fails with
+   ``register 83 reads 00, expected 5b``.
+
+   This is a simulation ordering effect and not a design fault. The kit's
+   DFFASRHQNx1 model is a UDP whose output changes in the active region at
+   the clock edge, not through a nonblocking assignment, so a flop that the
+   simulator evaluates later in the same time step sees the new value.
+   Verilator evaluated both the second synchronizer stage and the copy
+   register after the stage that feeds them. Icarus ordered the flattened
+   netlist differently and released at the second edge with the copy
+   cleared. A small bench of the reset synchronizer, a clock gate and two
+   flops on the synchronized reset (one on the clock, one behind the gate)
+   shows the race directly. Under Verilator both flops load their data at
+   the release edge, and under Icarus the gated flop does while the ungated
+   one waits for the next edge. The sign-off bench builds the kit cells from
+   models whose flop state is a nonblocking assignment, which gives the
+   hardware's order.
+
+   In silicon the path from u_ring_reset_sync/u_stage2 to the copy register
+   is an ordinary hold check within ring_clk (the constraints relax hold only
+   from the reset ports and between the two clocks), which static timing
+   covers. We did not report that path's slack on a routed database.
+
+   The effect can bite any register behind a clock gate whose reset comes
+   straight from a DFFASRHQN synchronizer in the same time step. In this RTL
+   those are u_status_cdc.dst_data and u_ring_node.committed_q, both on
+   ring_reset. The second loads the shadow image at that edge, which the same
+   reset has already set to the reset values, so nothing shows. The core
+   domain's gated registers take their reset from the unit reset registers,
+   one flop later, and are not exposed. In the local Verilator build the ring
+   domain's ungated registers also leave reset early, since ring_reset falls
+   one edge early. All ten runs of release 1.1 and the nine of release 1.0
+   still pass in that build.
+
+   The bench does not cover a status read after a ring reset that follows a
+   finished slice. The ring reset of ``reset_ring`` comes during its first
+   slice, while the snapshot is still all zero, so its reads of 8F to 92 pass
+   whether or not the copy is cleared. A run that adds such a read would fail
+   in a local build with the kit's models for the reason above.
+
+   To run the bench under Icarus we replaced one ``$isunknown`` on a
+   concatenation in a scratch copy of the bench, because Icarus 13 returns 1
+   for any concatenation there (``{1'b0, 1'b0}`` included). The cases of 42
+   and 43 us then took 6.5 and 7.9 minutes.
+
+Early readouts
+   In all 33 readouts the first attempt was torn and the second settled.
+   The snapshot reaches the ring domain while the first six frames are read,
+   so the branch that compares a readout made before the snapshot arrives
+   with the previous value has not run.
+
+Not recorded here
+   Coverage, mutants and gate-level runs of the patched RTL, and the hold
+   slack above.
