@@ -424,7 +424,8 @@ addresses 8F to 92. Release 1.0's bench, model and cases stay in the repository
 as they are. The bench change is ``eco/slice_crc_bench.patch``, which
 ``make eco-source`` applies together with the RTL patch to a copy in
 ``build/eco/src``. The patched bench keeps the nine runs above, adds the run
-``signature`` and reads SLICE_CRC after every slice end. Its sign-off
+``signature``, reads SLICE_CRC after every slice end and gives ``reset_ring`` a
+second ring reset, between two slices. Its sign-off
 configuration takes the file lists and the runs from ``eco/design.json``:
 
 .. code-block:: sh
@@ -558,6 +559,26 @@ that it changes one pixel of pass 1 and no other pixel, and it requires all
 passes to be served, the kept sets to be 0, F, F and 0, slice 3 to report
 WRITE_ERROR and the CRCs of slices 1 and 4 to differ.
 
+Ring reset after a finished slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reset_ring`` resets the ring a second time once slice 81 (on the reset
+setup) has ended and its SLICE_CRC and status have been read. At that point
+the status copy in the ring domain holds slice 81's snapshot, with 51 in
+SLICE_INDEX (83), 30,781 in SLICE_CYCLES (84 and 85) and 0x644B46ED in 8F to
+92, and STATUS_SEQ reads 2. No slice runs and rst_n stays high. ring_rst_n is
+held low for three ring cycles in the middle of a frame, and COMMIT is read in
+the first allowed ring cycle after the release, as after every RING_RESET.
+The bench then reads each status address from 80 to 92, STATUS_SEQ (8E)
+included, and every one must return 0.
+
+The ring reset also restores the reset setup, so the generator loads the next
+setup in full before slice 82. Slice 82's readout then expects STATUS_SEQ 1
+and 0 for a read made before its snapshot, and compares SLICE_CRC and the
+status bytes as usual. The generator requires the model's snapshot of slice 81
+to hold nonzero bytes in 83 and 8F to 92, so that the reads of 0 cannot pass
+by chance.
+
 Required cases
 ~~~~~~~~~~~~~~
 
@@ -581,8 +602,12 @@ ignored slice_start                tf_protocol    two SLICE_NOW pulses (indices 
 write back-pressure and write      backpressure   random AW, W and B back-pressure in both
 error responses                                   slices, SLVERR on every response of slice 201
                                    signature      slice 3, long WREADY stalls and DECERR
-8F to 92 after ring_rst_n          reset_ring     all four read 0 right after the ring reset,
-                                                  before any snapshot (see Open items)
+8F to 92 after ring_rst_n          reset_ring     all four read 0 right after the ring reset
+                                                  during slice 80, before any snapshot
+status after a ring reset that     reset_ring     ring_rst_n between slices 81 and 82, then 80
+follows a finished slice                          to 92 all read 0 where slice 81 left 51 in 83
+                                                  and 644B46ED in 8F to 92, then slice 82 is
+                                                  checked as usual
 8F to 92 written over the ring     ring           A5 written before the first slice reads back
                                                   0, and 5A written after slice 90 reads back
                                                   slice 90's bytes (11, F4, 54, 33)
@@ -592,32 +617,38 @@ one changed pixel                  signature      slice 4 against slice 1
 Bench results
 ~~~~~~~~~~~~~
 
-We ran the patched bench of commit 4b8e0ab with the sign-off command above,
-without ``-j``, on a shared machine. Lock, design and bench passed, and all
-ten runs printed BENCH PASS. The bench group took 46 s and the runs summed
-28.6 s (rtl_simulation_s), with ``signature`` at 3.2 s for 134 us simulated.
-The figures are those of release 1.0 (bench_slice_cycles 32,291 from
+We ran the patched bench with the sign-off command above, without ``-j``, on
+a shared machine, after ``reset_ring`` gained its second ring reset. Lock,
+design and bench passed, and all ten runs printed BENCH PASS. The bench group
+took 39 s and the runs used 25.4 s of CPU time together (rtl_simulation_s).
+The machine was loaded, so the runs' wall times (38 s summed) say little. The
+figures are those of release 1.0 (bench_slice_cycles 32,291 from
 ``workload``, first pixel 25 cycles).
 
-============  ===========  ==========  ===========  ==========
-run           slices read  torn reads  early reads  wall time
-============  ===========  ==========  ===========  ==========
-workload      4            4           0            3.3 s
-conflicts     2            2           0            2.8 s
-edges         2            2           0            1.8 s
-backpressure  2            2           0            2.2 s
-reset_core    2            2           0            2.4 s
-reset_ring    3            3           0            2.1 s
-ring          2            2           0            1.9 s
-tf_protocol   4            4           0            3.0 s
-homogeneous   8            8           0            6.1 s
-signature     4            4           0            3.2 s
-============  ===========  ==========  ===========  ==========
+============  ===========  ==========  ===========  =========  ========
+run           slices read  torn reads  early reads  simulated  CPU time
+============  ===========  ==========  ===========  =========  ========
+workload      4            4           0            123 us     2.6 s
+conflicts     2            2           0            87 us      1.8 s
+edges         2            2           0            72 us      2.4 s
+backpressure  2            2           0            66 us      1.9 s
+reset_core    2            2           0            70 us      1.5 s
+reset_ring    3            3           0            96 us      2.0 s
+ring          2            2           0            72 us      1.6 s
+tf_protocol   4            4           0            121 us     3.9 s
+homogeneous   8            8           0            234 us     4.8 s
+signature     4            4           0            134 us     3.0 s
+============  ===========  ==========  ===========  =========  ========
+
+The second ring reset adds about 1 us to ``reset_ring`` (95 us before). Its
+log reads as before, with slice 82 (slice 3 of the run) at SLICE_CRC d5913fca
+and STATUS_SEQ counted from the second ring reset.
 
 In ``signature``, slice 3 took 43,655 cycles with 12,436 write stall cycles
 and status 08 (WRITE_ERROR), against 31,136 cycles and no write stalls for
 slice 2. The patched model's tests pass (``python3 -m pytest -q
-build/eco/src/model``, 22 passed in 3.2 s, of which 6 are new).
+build/eco/src/model``, 22 passed in 2.0 s, of which 6 are new). The
+patched copy's cases equal what its generator writes.
 
 The readout fails on bad input. With one digit of slice 31's line in a copy of
 ``signature``'s ``crc.hex`` changed, the run stops with ``BENCH FAIL
@@ -627,14 +658,49 @@ slice end) fails ``signature``, ``reset_core`` and ``workload`` at their second
 slice read, for example ``SLICE_CRC reads 4a990554, expected 581eb2d3``.
 Neither copy is kept.
 
+The reads after the second ring reset of ``reset_ring`` fail on bad input as
+well. In a scratch copy of the patched RTL, the copy register of
+lsr_cdc_handshake ignores its clear when MIRROR is 0, which affects
+u_status_cdc alone. The clock gate still opens at the ring reset, so the copy
+reloads the core's snapshot of slice 81 instead of clearing. In the sign-off
+bench build ``reset_ring`` then stops with ``BENCH FAIL register 83 reads 51,
+expected 00`` at 62,198 ns, and the other nine runs pass. With the bench patch
+as it was before this extension, the same RTL passes all ten runs. The scratch
+copy is not kept.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+We ran the coverage and mutants groups on the patched RTL with the ten runs
+(``signoff run signoff/moonfish_lsr-slice_crc.toml --only coverage,mutants -j 4``).
+Both passed. Coverage took 94 s and mutants 1,071 s.
+
+========================  =========================  ========  ========  =====  =====
+measure                   reached                    proved    survived  score  bar
+                                                     equal
+========================  =========================  ========  ========  =====  =====
+lines                     1,651 of 1,666                                 99.1%  90%
+branches                  678 of 689                                     98.4%  90%
+mutants, all modules      27 of 30 caught            2         3         90%    85%
+mutants, control logic    19 of 20 caught            1         1         95%    70%
+========================  =========================  ========  ========  =====  =====
+
+The survivors are mutants 13, 20, 31 and 107, the same four as in release 1.0
+(see Mutants above), and the draw places no mutant in crc_q or in the copy
+register's clear. The lines and branches not reached are all in release 1.0's
+logic (lsr_fetch, lsr_footprint, lsr_perf, lsr_pixel_queue, lsr_reset_sync and
+lsr_writer's AW path).
+
 Open items
 ~~~~~~~~~~
 
-Status registers after a ring reset that follows a finished slice
+Status copy at a ring reset release under the kit's cell models
    The interface states that the status registers read 0 after ring_rst_n
-   until the next slice ends. In a local Verilator build with the kit's cell
-   models (as under Running the bench), a ring reset that follows a finished
-   slice leaves them holding the old snapshot. We checked this with a scratch
+   until the next slice ends. ``reset_ring`` checks this after a finished
+   slice (see Ring reset after a finished slice) and passes in the sign-off
+   bench build. In a local Verilator build with the kit's cell models (as
+   under Running the bench), a ring reset that follows a finished slice leaves
+   the registers holding the old snapshot. We first saw this with a scratch
    copy of ``ring`` that stops after slice 90's WAIT_DONE, holds ring_rst_n low
    for three ring cycles and reads 83, on both releases:
 
@@ -693,14 +759,12 @@ Status registers after a ring reset that follows a finished slice
    domain's gated registers take their reset from the unit reset registers,
    one flop later, and are not exposed. In the local Verilator build the ring
    domain's ungated registers also leave reset early, since ring_reset falls
-   one edge early. All ten runs of release 1.1 and the nine of release 1.0
-   still pass in that build.
+   one edge early. The nine runs of release 1.0 pass in that build.
 
-   The bench does not cover a status read after a ring reset that follows a
-   finished slice. The ring reset of ``reset_ring`` comes during its first
-   slice, while the snapshot is still all zero, so its reads of 8F to 92 pass
-   whether or not the copy is cleared. A run that adds such a read would fail
-   in a local build with the kit's models for the reason above.
+   For the same reason the patched ``reset_ring`` fails in that build, with
+   ``BENCH FAIL register 83 reads 51, expected 00`` at 62,148 ns, while the
+   other nine runs of release 1.1 pass. Only the sign-off bench build decides,
+   so a local run with the kit's models is expected to show this failure.
 
    To run the bench under Icarus we replaced one ``$isunknown`` on a
    concatenation in a scratch copy of the bench, because Icarus 13 returns 1
@@ -714,5 +778,4 @@ Early readouts
    with the previous value has not run.
 
 Not recorded here
-   Coverage, mutants and gate-level runs of the patched RTL, and the hold
-   slack above.
+   Gate-level runs of the patched RTL, and the hold slack above.
