@@ -752,3 +752,109 @@ RTL freeze
 The RTL is frozen at commit 1e7f4fe, with the die of 219.9 x 146.6 um
 (32,246 um2) derived above. An RTL change after the freeze needs a reason from
 a report, a review finding or a failing test.
+
+Slice signature (release 1.1)
+-----------------------------
+
+Release 1.1 adds SLICE_CRC, a CRC-32 of every W beat of a slice, so that
+silicon validation and an in-field self-test can check a whole slice
+against a known image by reading four status bytes over the ring. Its rules
+are in the interface description (Status registers, Slice signature). It is
+made as a functional ECO on release 1.0's final database: release 1.0's RTL,
+constraints and flow stay as they are and still build release 1.0, and the
+change is a patch on a copy of the RTL, bench and model (``eco/``) and a
+script on that database.
+
+Function
+~~~~~~~~
+
+The writer keeps a 32-bit register crc_q on its gated clock. In a cycle
+with a W handshake (the port register's valid copy and wr_wready) it takes
+the CRC of its old value and the 128 bits of the W port register, which is
+exactly what the port shows in that cycle. The step is linear over GF(2),
+so every next bit is the XOR of a fixed set of the 160 inputs. The sets
+hold 70 to 89 terms (2,550 in all), which synthesis builds as trees of at
+most seven levels of two-input XOR. wr_wready only selects between the
+stepped and the held value, since it arrives 355 ps after the clock.
+
+The writer's clock gate is closed between slices, for over 1,300 cycles at
+the panel cadence, so the register cannot be reloaded when the next slice
+is latched. It is reloaded with 0xFFFFFFFF at the slice end edge instead,
+the edge at which lsr_perf takes the snapshot, and by the core reset. That
+edge is the one after the last write response's handshake, and the gate is
+open there because busy_q still counts the response that was outstanding
+one cycle before. Two assertions on the free-running clock hold both facts:
+the gate is open at slice_end, and no W handshake meets it (AXI sends every
+beat before its burst's response).
+
+lsr_perf stores the complemented value in bits 143:112 of its snapshot,
+which the status crossing (u_status_cdc, widened from 112 to 144 bits, same
+handshake) takes to ring_clk. The ring node reads those bytes at 8F to 92,
+one address above their place in the image because STATUS_SEQ keeps 8E.
+
+Structure and size
+~~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched RTL with the release's settings gives 94,977 cells
+and 13,440.4 um2 of cell area, against 93,843 and 13,256.9 um2 for release
+1.0 (+1,134 cells, +183.5 um2). Synthesis rebuilds the whole netlist, so the
+difference mixes the change with other choices of the mapper. The change
+itself is what the ECO copies: the fan-in cones of the registers that are
+new or whose next state changed.
+
+=====================  =========================  ==========  =============
+group                  registers                  clock       flops
+=====================  =========================  ==========  =============
+signature              u_writer.crc_q             writer's    32 new
+                                                  gated clk
+snapshot               u_perf.status[143:112]     clk         32 new
+crossing               u_status_cdc.dst_data      ring_clk,   32 new
+                       [143:112]                  its gate
+read-back              u_ring_node.out_q          ring_clk    8 changed
+=====================  =========================  ==========  =============
+
+Every other register keeps its name and its next-state function, and no
+clock gate is added or changed. The sign-off equivalence check compares the
+final netlist register by register with the patched synthesis.
+
+Timing
+~~~~~~
+
+Both new kinds of path are short against the 888 ps period less 27 ps of
+setup uncertainty. The data path leaves a W port register (clock to output
+about 50 ps at SS), runs through at most seven XOR levels of 25 to 35 ps
+each and the hold multiplexer into crc_q, about 350 ps in all with the
+wire from the east edge. The enable path starts at wr_wready, whose input
+delay is 355 ps, and passes an AND gate and the 32 multiplexers' selects,
+which leaves it over 450 ps. The ECO's stages treat the new paths like
+every other path, and the timing figures of the routed result are in its
+run record.
+
+The port registers see the change too. Each of the 128 W data nets and the
+W valid copy gains one load, and wr_wready gains the enable's load, so
+these nets are rerouted. The W data registers capture from wr_wready,
+which is an input-port hold path at FF, the class that moved most from the
+estimate to the routed wires in release 1.0 (up to 19.9 ps, Physical
+design). Repair after routing may therefore work on every path whose slack
+the ECO moved, same-footprint Vt swaps first.
+
+Placement, drop and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No existing cell moves. New cells take free sites near their sinks and
+sources, fill is removed where they go, and every old cell stays locked
+while they are legalized. The worst drop of release 1.0 is 2.96% of the
+supply at the staging SRAMs on the east edge, 0.28 mV under the 3% limit,
+fed by the last M7 pair. The CRC logic draws about 1 mW (1.4 mA), which
+would add about 1 mV there, so it is kept west of the last M7 band, where
+other straps feed it, and sign-off's drop is run on the placed ECO before
+it is routed. The snapshot bits go beside lsr_perf and the crossing bits
+beside u_status_cdc.
+
+Every new flop gets a new leaf clock buffer driven from the input net of an
+existing leaf buffer of its clock gate, so that no existing register's
+clock wire changes. The new flops join the chains of their clock. The 64
+new clk flops take the clk chains from 17,103 to 17,167 flops, which the
+chains share as 2,452 or 2,453 each after a rebalance at their seams (three
+of 2,453 and four of 2,452), and the ring_clk chain grows from 801 to 833.
+No chain ends on a synchronizer's first stage.
