@@ -263,6 +263,23 @@ On the workload at TT the block draws 118.8 mW in run 12, of which 81.2 mW is in
 the ten register files and 1.32 mW is leakage (sign-off, estimate from the
 register files' typical-only view).
 
+Release 1.1
+-----------
+
+Release 1.1 adds SLICE_CRC at status addresses 8F to 92 (interface, Status
+registers and Slice signature): the CRC-32 of a slice's write data beats as
+zlib computes it, read with STATUS_SEQ before and after the four bytes. It
+is an ECO on release 1.0's final database, and the plan changes no port,
+pin, pin order, outline, M7 band or supply pin, so a floorplan built on
+release 1.0's LEF stays valid. The 64 new clk scan flops and 32 new ring_clk
+flops join the chains, which become seven clk chains of 2,452 or 2,453 flops
+(chains 4 to 6 hold 2,453) and one ring_clk chain of 833. Release 1.1's
+views come from ``make eco-views`` into ``build/eco/views/``, built and read
+back by the same rules as release 1.0's. They have not been built yet:
+release 1.1's routing had not finished (runs/14-slice-crc.rst), so the
+models' differences from release 1.0's are not known.
+
+
 Open items
 ----------
 

@@ -175,6 +175,20 @@ so.
      - 0 (router, each region)
      - 15,212.7 um2 of cells (58.9%)
 
+   * - 14
+     - be13702's flow for release 1.0, then release 1.1's ECO stages at
+       a8bf9ec
+     - release 1.0's final database and views again (figures of runs 12
+       and 13); release 1.1's netlist stage and the drop on the placed
+       ECO; its routing not finished
+     - +5.7 (1.0's final stage, SS)
+     - 0
+     - +4.4 ps at FF (1.0's final stage)
+     - not read
+     - not run for 1.1
+     - 1.1 placed: 15,646.5 um2 of cells (60.3%), 2,628 cells added
+
+
 Run 06 is the first placement with the padded cells, the split tie nets and
 synthesis without inferred memories; it has no record of its own beyond these
 lines, from the CI log: global placement -15.2 ps, detailed placement +0.9 ps,
@@ -185,4 +199,5 @@ Records: ``01-first-placement.rst``, ``02-timing-round.rst``,
 ``07-full-pass.rst``, ``08-grid-slew-clock.rst``, ``09-full-pass.rst``,
 ``10-clock-slew.rst``, ``11-eco-run10.rst`` (the ECO stage on run 10's routed
 database), ``11-hold-margins.rst``, ``12-release.rst``, ``13-rebuild.rst`` (the
-release build repeated on a replaced machine).
+release build repeated on a replaced machine), ``14-slice-crc.rst`` (release
+1.1's ECO on release 1.0's rebuilt database).

@@ -95,6 +95,36 @@ Figures come from run 12, built from commit 7bb8a42 (record
 - Open: the clock spread against the project's own budget; the items under
   Open below.
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds SLICE_CRC, a CRC-32 of every write data beat of a slice,
+at status addresses 8F to 92 (interface, Slice signature), so that a whole
+slice can be checked against a known image over the ring. It is a
+functional ECO on release 1.0's final database: release 1.0's RTL, bench,
+constraints and flow are unchanged and still build release 1.0, the change
+is `eco/slice_crc_rtl.patch` and `eco/slice_crc_bench.patch` on a copy, and
+its sign-off configuration is `signoff/moonfish_lsr-slice_crc.toml` (same
+locked limits, a [frozen] table against release 1.0's final database, and
+goals on cells added and nets rerouted). No port, pin or outline changes.
+
+Release 1.1 is not signed off: its whole build has not run to the end yet.
+
+| item | state | from |
+|---|---|---|
+| patched bench (10 runs, SLICE_CRC checked after every slice) | passes, 29 s | `--only lock,design,bench`, commit 7507b6a |
+| coverage, mutants on the patched RTL | 99.1% lines, 98.4% branches; 27 of 30 and 19 of 20 (same four survivors as 1.0) | same configuration |
+| patched model tests (zlib reference, parallel update) | 22 pass | CI |
+| patched synthesis | 94,977 cells, 13,440.4 um2 | run 14 |
+| netlist ECO on 1.0's final database | 2,628 cells added, 640 removed, none moved; no existing register's clock wire changed; chains 2,452 or 2,453 and 833; floorplan check passes; utilization 60.3% | run 14 |
+| goals cells added (1,700) and nets rerouted (2,000) | miss: 2,628 and 4,055, the read multiplexer's cone copied whole (pending) | run 14 |
+| sign-off's drop on the placed ECO (before routing) | 2.94% against 3% (estimate; no wires yet) | run 14, `--only ir` |
+| routing of the changed nets, repair, sign-off, own checks | not finished in run 14 | |
+
+Release 1.0 was rebuilt from committed files as run 14's start, with every
+figure of runs 12 and 13 ([runs/14-slice-crc.rst](runs/14-slice-crc.rst)).
+`make eco-signoff` builds release 1.1 from a clean checkout (release 1.0
+first, then the ECO), and runs its sign-off and own checks.
+
 ## RTL freeze
 
 The RTL is frozen at commit 1e7f4fe (die 219.9 x 146.6 um, 32,246 um2). From
@@ -115,6 +145,7 @@ failing test, and its commit names that reason.
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `runs/` | table of runs, run records, layout pictures |
+| `eco/` | release 1.1's RTL and bench patches and the design file of the patched copy |
 
 ## Tools
 
@@ -146,6 +177,11 @@ from package registries.
 | `make test-own-checks` | each own check on a bad input, where it must fail |
 | `make ci-flow` | synthesis through scan chain stitching and the floorplan and scan check, with its failure tests |
 | `make cases` | regenerates `tests/cases/` from the model |
+| `make eco-source`, `eco-bench` | release 1.1's patched copy in `build/eco/src`, and its bench on the ECO's configuration |
+| `make eco-synth` | synthesis of the patched RTL with the release's settings |
+| `make slice-crc-netlist`, `slice-crc-route` | the netlist ECO on release 1.0's final database, and the release's ECO routing of its changed nets |
+| `make eco-final`, `eco-views`, `eco-own-checks`, `eco-signoff` | release 1.1's repair rounds, final database, GDS, views, own checks and sign-off |
+| `make eco-ir-placed`, `test-slice-crc` | sign-off's drop on the placed ECO; the netlist stage's checks on bad inputs |
 | `make unit-size` | cells, flops and cell area by unit from the synthesized netlist, into `build/flow/reports/unit_size.rpt` (the tables of the specification, Physical design) |
 
 `build/` holds every flow and check output and is never committed. Detailed
@@ -153,6 +189,23 @@ routing takes 12 threads and more than 30 GB of memory.
 
 ## Open
 
+- Release 1.1: its ECO has run through the netlist stage on release 1.0's
+  final database and sign-off's drop on the placed ECO (2.94%) in run 14;
+  its routing, repair, sign-off and own checks are still to run. The netlist stage copies the
+  read multiplexer's cone whole, so cells added and nets rerouted miss the
+  ECO's goals and 640 removed cells are not yet in [frozen] except
+  (`signoff/pending`); cutting the copied cones at nets that already carry
+  the same function is the fix in hand.
+- In a local Verilator build with the kit's own cell models, a register
+  behind a clock gate whose clear comes from a DFFASRHQN reset synchronizer
+  in the same time step can take its data instead of the clear at the
+  reset's release (u_status_cdc's copy after ring_rst_n). Sign-off's bench
+  build keeps the hardware order, and in hardware it is a hold path that
+  static timing covers; the verification notes give the probe.
+- CI: a clean clone of commit 758cdba passed `.ci/run` with an empty home
+  folder in 55.6 minutes, on a machine of the slower kind with release 1.0's
+  12-thread detailed routing beside it (CI at the lowest priority); the
+  20-minute aim was not met there and no idle run was made.
 - Clock tree: registers reach 66.5 ps from the mean arrival at SS on run
   12's routed layout (56.8 at TT, 51.3 at FF; run 11: 65.1 at SS) against the project's own
   budget of 44.4 ps. Three attempts missed: repeaters for split leaf
