@@ -195,7 +195,9 @@ routing takes 12 threads and more than 30 GB of memory.
   read multiplexer's cone whole, so cells added and nets rerouted miss the
   ECO's goals and 640 removed cells are not yet in [frozen] except
   (`signoff/pending`); cutting the copied cones at nets that already carry
-  the same function is the fix in hand.
+  the same function is the fix in hand. The picture of the placed ECO
+  with its new cells marked is not drawn yet (`scripts/layout_picture.py`
+  has no such mode).
 - In a local Verilator build with the kit's own cell models, a register
   behind a clock gate whose clear comes from a DFFASRHQN reset synchronizer
   in the same time step can take its data instead of the clear at the
