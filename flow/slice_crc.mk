@@ -81,7 +81,7 @@ $(SLICE_CRC_PATCH): $(SLICE_CRC_BASE) $(SLICE_CRC_NETLIST) flow/slice_crc_diff.p
 # result, each in a session of its own. The copy of the final database is
 # the reference that flow/eco_check.tcl compares untouched wires with.
 $(SLICE_CRC_ROUTE)/5_5_eco_patched.odb: $(FLOW_BUILD)/final.odb $(SLICE_CRC_PATCH) flow/slice_crc_netlist.tcl \
-    flow/slice_crc_check.tcl flow/common.tcl scripts/check_floorplan.tcl
+    flow/slice_crc_check.tcl flow/common.tcl flow/eco_wires.tcl scripts/check_floorplan.tcl
 	@echo "slice_crc_netlist"
 	@rm -f $@
 	@cp $(FLOW_BUILD)/final.odb $(SLICE_CRC_ROUTE)/5_4_detail_route.odb

@@ -1,6 +1,7 @@
 # Slice signature ECO: the patched netlist's new cones in release 1.0's routed database, placed, clocked and stitched
 
 source flow/common.tcl
+source flow/eco_wires.tcl
 
 # Files of the routing sessions from an earlier run
 foreach name {5_5_eco_patched.odb 5_5_eco_changed.txt 5_5_eco_route.def 5_5_eco_guides.txt 5_5_eco_lefs.txt
@@ -521,12 +522,36 @@ foreach inst $new_cells {
 # the W port registers, so no new cell is wanted there. A region instead
 # of the blockage stopped the legalizer (signal 11 in its padding check).
 set core_box [$block getCoreArea]
-set east_strip [odb::dbBlockage_create $block $west_limit [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+set blockages [list [odb::dbBlockage_create $block $west_limit [$core_box yMin] [$core_box xMax] [$core_box yMax]]]
+
+# Clock wires on M1 and M2 are blocked as well. They keep their shapes, and
+# pins that the legalizer put under them were left shorted to the leaf
+# nets (4 violations after 13 passes, all of them so).
+set margin [dbu 0.1]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+      set box [list $x $y $x $y]
+    } else {
+      if {[[lindex $shape 0] getName] ni {M1 M2}} continue
+      set box [lrange $shape 1 4]
+    }
+    lassign $box x1 y1 x2 y2
+    lappend blockages [odb::dbBlockage_create $block [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+      [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  }
+}
+figure slice_crc_placement_blockages [llength $blockages]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-odb::dbBlockage_destroy $east_strip
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement
 
 set worst 0
@@ -864,9 +889,77 @@ dict for {name pins} $before {
     incr gone
   }
 }
+
+# Wires over the new pins
+# Held wires of other nets cross the new cells' pins on M1 and M2, where
+# the fill stood, and the router could not reach the pins beneath them
+# (160 shorts on M2 left after 20 passes, with the routed database before
+# the release's ECO as input). Those nets lose their wires and are routed
+# again with the changed ones, on the guides that they have. Clock nets
+# keep theirs, since no existing register's clock wire may change.
+set bin [dbu 2.0]
+set margin [dbu 0.15]
+set bins {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $area x1 y1 x2 y2
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+        dict lappend bins "$bx $by" $area
+      }
+    }
+  }
+}
+
+proc over_new_cell {x1 y1 x2 y2} {
+  for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
+    for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
+      if {![dict exists $::bins "$bx $by"]} continue
+      foreach area [dict get $::bins "$bx $by"] {
+        lassign $area ax1 ay1 ax2 ay2
+        if {$x1 < $ax2 && $ax1 < $x2 && $y1 < $ay2 && $ay1 < $y2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set low_layers {M1 M2}
+set changed_names {}
+foreach name $changed {
+  dict set changed_names $name 1
+}
+set cleared 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $changed_names [$net getName]]} continue
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      set low [expr {[[$via getBottomLayer] getName] in $low_layers}]
+      set box [list $x $y $x $y]
+    } else {
+      set low [expr {[[lindex $shape 0] getName] in $low_layers}]
+      set box [lrange $shape 1 4]
+    }
+    if {$low && [over_new_cell {*}$box]} {
+      odb::dbWire_destroy $wire
+      lappend changed [$net getName]
+      incr cleared
+      break
+    }
+  }
+}
 figure slice_crc_nets_changed [llength $changed]
 figure slice_crc_nets_unwired $unwired
 figure slice_crc_nets_removed $gone
+figure slice_crc_nets_cleared $cleared
 
 # Cells added, removed and resized against the start
 set added 0
@@ -921,7 +1014,8 @@ foreach {label value} [list \
     "cells resized" $resized \
     "existing cells moved" $moved \
     "registers reconnected" [llength $reconnected] \
-    "nets changed" "[llength $changed] ($gone removed, $unwired unwired by the global route)" \
+    "nets changed" "[llength $changed] ($gone removed, $unwired unwired by the global route,\
+ $cleared cleared over new pins)" \
     "legalization moves" [format "largest %.2f um (%s), mean %.2f um" [um $worst] $worst_inst $mean_displacement] \
     "utilization" [format "%.1f%% before, %.1f%% after (%.1f and %.1f um2 of cells)" [lindex $start_utilization 1] \
       [lindex $utilization 1] [lindex $start_utilization 0] [lindex $utilization 0]] \

@@ -102,11 +102,41 @@ over the limit, and the drop of the routed ECO is sign-off's to judge. Like
 every drop figure of this block it rests on the register files'
 typical-only views and is an estimate.
 
+Routing of the changed nets
+---------------------------
+
+The first routing of the stage's output (commit a8bf9ec) did not converge:
+shorts on M2 stayed between the new cells' pins and fixed wires of other
+nets that crossed them, and later between new pins and clock leaf wires (4
+shorts after 13 passes, stopped at 51 minutes; in this build folder 231
+violations at its first pass, stopped). The stage now destroys the wires of
+existing nets that cross a new pin on M1 or M2, so that they are routed with
+the changed nets, leaves clock nets out of that (clearing them moved 2,958
+registers' clock wires, which the stage's check caught), and keeps new cells
+off the clock nets' M1 and M2 wires while they are legalized. With that,
+in a build folder of its own from the same final database and netlists, the
+release's ECO sessions routed cleanly:
+
+.. code-block:: text
+
+   flow: eco_region_1 0.0 0.0 219.942 146.61 um, 6822 nets
+   flow: route_violations_1 0
+   flow: eco_untouched_nets 92762
+   flow: eco_untouched_nets_differing 0
+   flow: eco_changed_nets 7462
+   flow: eco_changed_nets_unrouted 0
+   flow: eco_cells_moved 0
+
+The router took 40 min 24 s on 8 threads (8 passes, 18 GB). Nets changed
+rose to 7,462 (3,409 existing nets rerouted because their wires crossed new
+pins), and legalization moves to 49.0 um at most and 11.0 um on average.
+The stage's failure tests (``make test-slice-crc``: a register list without
+the read registers, an existing flop moved onto a new leaf, a CRC gate east
+of the band) fail as they must on that output.
+
 Not run yet
 -----------
 
-The ECO's routing of its changed nets was running when this record was
-written (one region, the whole die, 8 threads; 283 violations left at its
-first iteration's 70%). Everything after it (extraction, repair rounds, leakage stage, final
-database, views, sign-off and own checks of release 1.1) had not finished
-when this record was written; the README says where each stands.
+Extraction, the repair rounds, the leakage stage, the final database,
+views, sign-off and own checks of release 1.1, and the floorplan check on
+the routed ECO.

@@ -116,9 +116,10 @@ Release 1.1 is not signed off: its whole build has not run to the end yet.
 | patched model tests (zlib reference, parallel update) | 22 pass | CI |
 | patched synthesis | 94,977 cells, 13,440.4 um2 | run 14 |
 | netlist ECO on 1.0's final database | 2,628 cells added, 640 removed, none moved; no existing register's clock wire changed; chains 2,452 or 2,453 and 833; floorplan check passes; utilization 60.3% | run 14 |
-| goals cells added (1,700) and nets rerouted (2,000) | miss: 2,628 and 4,055, the read multiplexer's cone copied whole (pending) | run 14 |
+| goals cells added (1,700) and nets rerouted (2,000) | miss: 2,628 and 7,462, the read multiplexer's cone copied whole and nets crossing new pins rerouted (pending) | run 14 |
 | sign-off's drop on the placed ECO (before routing) | 2.94% against 3% (estimate; no wires yet) | run 14, `--only ir` |
-| routing of the changed nets, repair, sign-off, own checks | not finished in run 14 | |
+| routing of the changed nets alone, every other wire held | 6,822 nets in one region, 0 violations, 92,762 untouched wires unchanged, 40 min on 8 threads | run 14, after the fix in its record |
+| extraction, repair rounds, final database, views, sign-off, own checks | not run | |
 
 Release 1.0 was rebuilt from committed files as run 14's start, with every
 figure of runs 12 and 13 ([runs/14-slice-crc.rst](runs/14-slice-crc.rst)).
@@ -190,8 +191,9 @@ routing takes 12 threads and more than 30 GB of memory.
 ## Open
 
 - Release 1.1: its ECO has run through the netlist stage on release 1.0's
-  final database and sign-off's drop on the placed ECO (2.94%) in run 14;
-  its routing, repair, sign-off and own checks are still to run. The netlist stage copies the
+  final database, sign-off's drop on the placed ECO (2.94%) and the routing
+  of its changed nets (0 violations) in run 14; its repair, sign-off and own
+  checks are still to run. The netlist stage copies the
   read multiplexer's cone whole, so cells added and nets rerouted miss the
   ECO's goals and 640 removed cells are not yet in [frozen] except
   (`signoff/pending`); cutting the copied cones at nets that already carry
