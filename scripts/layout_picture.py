@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Layout pictures of moonfish_lsr: placed cells by unit, and signal wiring by layer."""
+"""Layout pictures of moonfish_lsr: placed cells by unit, signal wiring by layer, and the cells of an ECO."""
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter, deque
@@ -15,6 +16,12 @@ BAND_LAYER = "M7"
 # together, so the walk that assigns synthesized cells to units skips them.
 WALK_FANOUT = 24
 
+# Kinds of added cell, told apart by the names that the netlist ECO stage
+# gives them, else flops by their master
+ADDED_KINDS = ["flop", "gate", "tap", "clock", "read", "other"]
+ADDED_PREFIXES = [("gate", "slice_crc_gate_"), ("tap", "slice_crc_tap_"),
+                  ("clock", "slice_crc_clock_"), ("read", "slice_crc_read_")]
+
 
 def fail(text):
     print(f"layout_picture: ERROR {text}")
@@ -25,16 +32,40 @@ def box_of(rect):
     return [rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()]
 
 
+def added_kind(inst):
+    name = inst.getName()
+    for kind, prefix in ADDED_PREFIXES:
+        if name.startswith(prefix):
+            return kind
+    return "flop" if inst.getMaster().isSequential() else "other"
+
+
+def read_database(odb, path):
+    # read_db aborts the whole process on a missing file instead of raising,
+    # so the path is checked first.
+    if not os.path.isfile(path):
+        fail(f"cannot load {path}: no such file")
+    database = odb.dbDatabase.create()
+    try:
+        odb.read_db(database, path)
+    except Exception as error:
+        fail(f"cannot load {path}: {error}")
+    if database.getChip() is None:
+        fail(f"{path} holds no design")
+    return database
+
+
 def extract(arguments):
     import odb
 
-    database = odb.dbDatabase.create()
-    try:
-        odb.read_db(database, arguments.database)
-    except Exception as error:
-        fail(f"cannot load {arguments.database}: {error}")
-    if database.getChip() is None:
-        fail(f"{arguments.database} holds no design")
+    # Cell names of the start database
+    start_names = set()
+    if arguments.start:
+        start = read_database(odb, arguments.start)
+        start_names = {inst.getName() for inst in start.getChip().getBlock().getInsts()}
+        odb.dbDatabase.destroy(start)
+
+    database = read_database(odb, arguments.database)
     block = database.getChip().getBlock()
 
     # Standard cells, macros and their units
@@ -94,6 +125,13 @@ def extract(arguments):
         shown = unit_pattern.match(name) or synthesized.match(name)
         cell_units.append(unit_index[unit_of[name]] if shown and name in unit_of else -1)
 
+    # Cells added since the start database. Fill, decap and well taps are
+    # not in the cell list, so new ones of those are not counted.
+    cell_added = [-1] * len(cells)
+    if arguments.start:
+        cell_added = [-1 if inst.getName() in start_names else ADDED_KINDS.index(added_kind(inst))
+                      for inst in cells]
+
     # M7 bands
     bands = [box_of(obstruction.getBBox()) for obstruction in block.getObstructions()
              if obstruction.getBBox().getTechLayer().getName() == BAND_LAYER]
@@ -134,6 +172,9 @@ def extract(arguments):
         cell_boxes=numpy.array([box_of(inst.getBBox()) for inst in cells], dtype=numpy.int64).reshape(-1, 4),
         cell_units=numpy.array(cell_units, dtype=numpy.int64),
         units=numpy.array(units, dtype=str),
+        start=arguments.start or "",
+        cell_added=numpy.array(cell_added, dtype=numpy.int64),
+        added_kinds=numpy.array(ADDED_KINDS, dtype=str),
         macro_names=numpy.array([name for name, _ in macros], dtype=str),
         macro_boxes=numpy.array([box for _, box in macros], dtype=numpy.int64).reshape(-1, 4),
         bands=numpy.array(bands, dtype=numpy.int64).reshape(-1, 4),
@@ -146,6 +187,10 @@ def extract(arguments):
     for index, unit in enumerate(units):
         print(f"layout_picture: unit {unit} {counts[index]} cells")
     print(f"layout_picture: no unit {counts[-1]} cells")
+    if arguments.start:
+        added = Counter(cell_added)
+        print(f"layout_picture: {len(cells) - added[-1]} cells added since {arguments.start}: "
+              + ", ".join(f"{added[index]} {kind}" for index, kind in enumerate(ADDED_KINDS)))
 
 
 # Drawing, with KLayout's Python module
@@ -176,6 +221,21 @@ UNIT_COLOURS = {
 NO_UNIT_COLOUR = 0xb0b0b0
 BAND_COLOUR = 0x202020
 MACRO_COLOUR = 0x000000
+
+# ECO picture. Added cells are grown to a few pixels, the fewer the more,
+# so that single buffers show.
+ECO_DIMMING = 0.7
+ECO_LEGEND_COLUMNS = 3
+EDGE_COLOUR = 0xd000d0
+EDGE_WIDTH = 3
+ADDED_STYLES = {
+    "flop": ("flops", 0xe41a1c, 0.4),
+    "gate": ("CRC network gates", 0x000000, 0.3),
+    "tap": ("tap buffers", 0x1f4fff, 0.5),
+    "clock": ("clock leaf buffers", 0x00b000, 1.0),
+    "read": ("read-back patch cells", 0xff8000, 0.5),
+    "other": ("other added cells", 0x7f3fbf, 0.5),
+}
 
 # Routed picture, its grey at the darkest from 60% track use
 LOWER_LAYERS = ["M2", "M3", "M4"]
@@ -289,7 +349,7 @@ def load(path, needs):
     return dump, source
 
 
-def draw_frame(picture, dump):
+def draw_frame(picture, dump, stages_aside=True):
     """Die outline, M7 bands, macro outlines with names, and port pins."""
     scale = picture.units_per_micron
 
@@ -298,8 +358,8 @@ def draw_frame(picture, dump):
     for band in dump["bands"] / scale:
         picture.box(bands, band)
 
-    # Macros, the staging SRAMs at the east edge named to their west and
-    # the texel banks above or below their row
+    # Macros, the staging SRAMs at the east edge named to their west or
+    # against the die edge, and the texel banks above or below their row
     outlines = picture.layer(MACRO_COLOUR, picture.hollow, width=2)
     plates = picture.layer(0xffffff, 0, frame=0xffffff)
     texts = picture.layer(0x000000, 0)
@@ -307,9 +367,13 @@ def draw_frame(picture, dump):
         picture.box(outlines, box)
         match = re.search(r"g_(bank|stage)\\\[(\d+)\\\]", str(name))
         short = f"{match.group(1)} {match.group(2)}" if match else str(name).split(".")[0]
-        if box[2] > picture.die[2] - 20:
+        upper = (box[1] + box[3]) / 2 > (picture.die[1] + picture.die[3]) / 2
+        if box[2] > picture.die[2] - 20 and stages_aside:
             x, y, horizontal, vertical = box[0] - 1.0, (box[1] + box[3]) / 2, "right", "centre"
-        elif (box[1] + box[3]) / 2 > (picture.die[1] + picture.die[3]) / 2:
+        elif box[2] > picture.die[2] - 20:
+            x, horizontal = picture.window.right - picture.micron_per_pixel, "right"
+            y, vertical = (box[3] + 1.0, "bottom") if upper else (box[1] - 1.0, "top")
+        elif upper:
             x, y, horizontal, vertical = (box[0] + box[2]) / 2, box[3] + 1.0, "centre", "bottom"
         else:
             x, y, horizontal, vertical = (box[0] + box[2]) / 2, box[1] - 1.0, "centre", "top"
@@ -344,33 +408,102 @@ def draw_legend(picture, texts, entries, columns):
         picture.text(texts, words, x, y, vertical="centre")
 
 
-def placed(arguments):
-    dump, source = load(arguments.dump, [("cell_boxes", "placed standard cell"),
-                                         ("units", "cell of any u_* unit"),
-                                         ("macro_boxes", "placed macro"), ("bands", "M7 band")])
+PLACED_NEEDS = [("cell_boxes", "placed standard cell"), ("units", "cell of any u_* unit"),
+                ("macro_boxes", "placed macro"), ("bands", "M7 band")]
+
+
+def unit_names(dump, source):
     units = [str(unit) for unit in dump["units"]]
     uncoloured = [unit for unit in units if unit not in UNIT_COLOURS]
     if uncoloured:
         fail(f"{source} has units without a colour: {' '.join(uncoloured)}")
+    return units
 
-    picture = Picture(dump, LEGEND_ROWS)
-    scale = picture.units_per_micron
 
-    # Cells by unit
-    grey = picture.layer(NO_UNIT_COLOUR)
-    shapes = {unit: picture.layer(UNIT_COLOURS[unit]) for unit in units}
-    for box, index in zip(dump["cell_boxes"] / scale, dump["cell_units"]):
+def dim(colour, dimming):
+    channels = [(colour >> shift) & 255 for shift in (16, 8, 0)]
+    red, green, blue = [int(round(value + (255 - value) * dimming)) for value in channels]
+    return (red << 16) | (green << 8) | blue
+
+
+def draw_units(picture, dump, units, dimming=0.0):
+    grey = picture.layer(dim(NO_UNIT_COLOUR, dimming))
+    shapes = {unit: picture.layer(dim(UNIT_COLOURS[unit], dimming)) for unit in units}
+    for box, index in zip(dump["cell_boxes"] / picture.units_per_micron, dump["cell_units"]):
         picture.box(grey if index < 0 else shapes[units[index]], box)
 
-    texts = draw_frame(picture, dump)
 
-    # Legend
-    entries = [(unit, colour) for unit, colour in UNIT_COLOURS.items() if unit in units]
-    entries.append(("clock tree and repair cells", NO_UNIT_COLOUR))
+def unit_entries(units, dimming=0.0):
+    entries = [(unit, dim(colour, dimming)) for unit, colour in UNIT_COLOURS.items() if unit in units]
+    entries.append(("clock tree and repair cells", dim(NO_UNIT_COLOUR, dimming)))
+    return entries
+
+
+def placed(arguments):
+    dump, source = load(arguments.dump, PLACED_NEEDS)
+    units = unit_names(dump, source)
+
+    picture = Picture(dump, LEGEND_ROWS)
+    draw_units(picture, dump, units)
+    texts = draw_frame(picture, dump)
+    entries = unit_entries(units)
     draw_legend(picture, texts, entries, -(-(len(entries) + 2) // LEGEND_ROWS))
 
     picture.save(arguments.picture)
     print(f"layout_picture: {arguments.picture} from {source}")
+
+
+def eco(arguments):
+    dump, source = load(arguments.dump, PLACED_NEEDS)
+    start = str(dump["start"]) if "start" in dump else ""
+    if not start:
+        fail(f"{arguments.dump} was extracted from {source} without --start, so no cell is marked as added")
+    added = dump["cell_added"]
+    if not numpy.any(added >= 0):
+        fail(f"{source} has no cell that {start} lacks")
+    units = unit_names(dump, source)
+    kinds = [str(kind) for kind in dump["added_kinds"]]
+    counts = Counter(int(index) for index in added if index >= 0)
+    entries = unit_entries(units, ECO_DIMMING)
+
+    # Legend rows for the added kinds, the band edge, the units, and the
+    # macro and band keys
+    picture = Picture(dump, -(-(len(counts) + 1 + len(entries) + 2) // ECO_LEGEND_COLUMNS))
+    scale = picture.units_per_micron
+    draw_units(picture, dump, units, ECO_DIMMING)
+
+    # West edge of the last M7 band
+    edge = float(numpy.max(dump["bands"][:, 0])) / scale
+    half = EDGE_WIDTH / 2 * picture.micron_per_pixel
+    line = picture.layer(EDGE_COLOUR)
+    picture.box(line, [edge - half, picture.die[1], edge + half, picture.die[3]])
+
+    # The CRC network crowds the staging SRAMs' west side, so their names go
+    # above and below the pair there.
+    texts = draw_frame(picture, dump, stages_aside=False)
+
+    # Added cells by kind, the fewest on top
+    boxes = dump["cell_boxes"] / scale
+    east = Counter(int(index) for index, box in zip(added, boxes) if index >= 0 and box[2] > edge)
+    for index, _ in counts.most_common():
+        words, colour, grow = ADDED_STYLES[kinds[index]]
+        shapes = picture.layer(colour)
+        for box in boxes[added == index]:
+            picture.box(shapes, box, grow=grow)
+
+    # Legend, added cells first
+    legend = []
+    for index, kind in enumerate(kinds):
+        if counts[index]:
+            words, colour, _ = ADDED_STYLES[kind]
+            beyond = f", {east[index]:,} east" if east[index] else ""
+            legend.append((f"{words} ({counts[index]:,}{beyond})", colour))
+    legend.append((f"last band edge {edge:.3f} um", EDGE_COLOUR))
+    draw_legend(picture, texts, legend + entries, ECO_LEGEND_COLUMNS)
+
+    picture.save(arguments.picture)
+    print(f"layout_picture: {arguments.picture} from {source}, {sum(counts.values())} cells added since {start}, "
+          f"{sum(east.values())} east of x = {edge:.3f} um")
 
 
 def spread(lines, cells, line, start, end):
@@ -454,11 +587,16 @@ def main():
     command = commands.add_parser("extract", help="read a database (run inside openroad -python)")
     command.add_argument("database")
     command.add_argument("dump")
+    command.add_argument("--start", help="earlier database, whose cells are not marked as added")
     command.set_defaults(run=extract)
     command = commands.add_parser("placed", help="cells by unit (run with KLayout's Python)")
     command.add_argument("dump")
     command.add_argument("picture")
     command.set_defaults(run=placed)
+    command = commands.add_parser("eco", help="cells added since --start by kind (run with KLayout's Python)")
+    command.add_argument("dump")
+    command.add_argument("picture")
+    command.set_defaults(run=eco)
     command = commands.add_parser("routed", help="signal wiring by layer (run with KLayout's Python)")
     command.add_argument("dump")
     command.add_argument("picture")
