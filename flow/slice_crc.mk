@@ -56,6 +56,8 @@ SLICE_CRC_LOGS = $(SLICE_CRC_ROUTE)/logs
 SLICE_CRC_BASE ?= $(FLOW_BUILD)/orfs/results/asap7/moonfish_lsr/base/1_2_yosys.v
 SLICE_CRC_NETLIST ?= $(ECO_SYNTH)
 SLICE_CRC_PATCH = $(SLICE_CRC_ROUTE)/slice_crc_patch.txt
+# The read-back's patch on the release's read multiplexer
+SLICE_CRC_HAND = eco/slice_crc_read.v
 SLICE_CRC_ROUTE_THREADS = 8
 slice_crc_env = $(stage_env) FLOW_BUILD=$(SLICE_CRC_ROUTE) SLICE_CRC_PATCH=$(SLICE_CRC_PATCH) \
   SLICE_CRC_DIFF_REPORT=$(SLICE_CRC_ROUTE)/reports/slice_crc_diff.rpt SLICE_CRC_INPUT=$(FLOW_BUILD)/final.odb
@@ -65,11 +67,13 @@ slice_crc_session = start=$$(date +%s); $(slice_crc_env) $(3) openroad -threads 
 
 .PHONY: slice-crc-netlist slice-crc-route test-slice-crc
 
-$(SLICE_CRC_PATCH): $(SLICE_CRC_BASE) $(SLICE_CRC_NETLIST) flow/slice_crc_diff.py flow/slice_crc_registers.txt
+$(SLICE_CRC_PATCH): $(SLICE_CRC_BASE) $(SLICE_CRC_NETLIST) flow/slice_crc_diff.py flow/slice_crc_registers.txt \
+    $(SLICE_CRC_HAND)
 	@mkdir -p $(SLICE_CRC_LOGS) $(SLICE_CRC_ROUTE)/reports
 	@echo "slice_crc_diff"
 	@start=$$(date +%s); python3 flow/slice_crc_diff.py --old $(SLICE_CRC_BASE) --new $(SLICE_CRC_NETLIST) \
-	  --registers flow/slice_crc_registers.txt --patch $@.new --report $(SLICE_CRC_ROUTE)/reports/slice_crc_diff.rpt \
+	  --registers flow/slice_crc_registers.txt --hand read $(SLICE_CRC_HAND) --patch $@.new \
+	  --report $(SLICE_CRC_ROUTE)/reports/slice_crc_diff.rpt \
 	  --lef $(call orfs_var,SC_LEF) $(call orfs_var,ADDITIONAL_LEFS) \
 	  --liberty $(call orfs_var,WC_NLDM_LIB_FILES) $(call orfs_var,ADDITIONAL_LIBS) \
 	  > $(SLICE_CRC_LOGS)/slice_crc_diff.log 2>&1 || { tail -30 $(SLICE_CRC_LOGS)/slice_crc_diff.log; exit 1; }; \
@@ -132,6 +136,16 @@ test-slice-crc: $(SLICE_CRC_ROUTE)/5_5_eco_patched.odb
 	  --liberty $(call orfs_var,WC_NLDM_LIB_FILES) $(call orfs_var,ADDITIONAL_LIBS) > $(SLICE_CRC_TEST)/diff.log 2>&1
 	@grep "u_ring_node.out_q.* is changed but matches no line" $(SLICE_CRC_TEST)/diff.log
 	@echo "slice_crc_diff fails on a register list without the read registers, as it should"
+	@sed 's/u_byte17_n (\.A(select), \.B(a1), \.C([^)]*)/u_byte17_n (.A(select), .B(a1), .C(a0 )/' $(SLICE_CRC_HAND) \
+	  > $(SLICE_CRC_TEST)/read.v
+	@! cmp -s $(SLICE_CRC_HAND) $(SLICE_CRC_TEST)/read.v
+	@! python3 flow/slice_crc_diff.py --old $(SLICE_CRC_BASE) --new $(SLICE_CRC_NETLIST) \
+	  --registers flow/slice_crc_registers.txt --hand read $(SLICE_CRC_TEST)/read.v --patch $(SLICE_CRC_TEST)/patch.txt \
+	  --report $(SLICE_CRC_TEST)/diff.rpt \
+	  --lef $(call orfs_var,SC_LEF) $(call orfs_var,ADDITIONAL_LEFS) \
+	  --liberty $(call orfs_var,WC_NLDM_LIB_FILES) $(call orfs_var,ADDITIONAL_LIBS) > $(SLICE_CRC_TEST)/read.log 2>&1
+	@grep "the new D of u_ring_node.out_q.* differs from the patched netlist's" $(SLICE_CRC_TEST)/read.log
+	@echo "slice_crc_diff fails on a read-back patch that reads byte 17 at address 8F as well, as it should"
 	@printf '%s\n' \
 	  'read_db $<' \
 	  'set block [ord::get_db_block]' \

@@ -11,6 +11,7 @@ from collections import defaultdict
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bhd][0-9a-fA-F_xz]+|\d+)|(\S)")
 ATTRIBUTE = re.compile(r"\(\*.*?\*\)", re.S)
 COMMENT = re.compile(r"/\*.*?\*/", re.S)
+LINE_COMMENT = re.compile(r"^\s*//[^\n]*", re.M)
 SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 
 
@@ -70,7 +71,7 @@ class Netlist:
         self.ports = {}
         self.cells = {}
         with open(path) as file:
-            text = COMMENT.sub(" ", ATTRIBUTE.sub(" ", file.read()))
+            text = LINE_COMMENT.sub(" ", COMMENT.sub(" ", ATTRIBUTE.sub(" ", file.read())))
         tokens = ["\\" + match.group(1) if match.group(1) else next(group for group in match.groups() if group is not None)
                   for match in TOKEN.finditer(text)]
         self.parse(tokens)
@@ -328,6 +329,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--hand", nargs=2, action="append", default=[], metavar=("GROUP", "NETLIST"),
+                        help="a group whose registers take their new D from this netlist in place of a copied cone")
     args = parser.parse_args()
 
     groups = []
@@ -345,6 +348,12 @@ def main():
     new = Netlist(args.new)
     old.link(outputs)
     new.link(outputs)
+    hand = {}
+    for group, path in args.hand:
+        if group not in [name for name, pattern in groups]:
+            fail(f"--hand names group {group}, which {args.registers} does not have")
+        hand[group] = Netlist(path)
+        hand[group].link(outputs)
     old_memo = {}
     new_memo = {}
     old_values = {}
@@ -410,11 +419,50 @@ def main():
         if unchanged:
             fail(f"{group} pattern {pattern.pattern} matches {unchanged[0]}, which did not change")
 
+    # Hand patches: each output is the new D of the register that it names,
+    # from the old D, register pins and ports, and must equal the patched
+    # netlist's D on the random patterns. The proof is sign-off's equivalence.
+    hand_values = {}
+    for group, netlist in hand.items():
+        keys = sorted(key for key in touched if touched[key] == group)
+        outputs_named = sorted(port.lstrip("\\") for port, direction in netlist.ports.items() if direction == "output")
+        if outputs_named != keys:
+            fail(f"{netlist.path}: outputs {outputs_named} are not the registers of group {group}, {keys}")
+        values = {}
+        for port, direction in netlist.ports.items():
+            if direction != "input":
+                continue
+            name = port.lstrip("\\")
+            if "/" in name:
+                register, pin = name.rsplit("/", 1)
+                if register not in new_ends:
+                    fail(f"{netlist.path}: input {name} names no register of the patched netlist")
+                if pin == "D":
+                    if register not in old_ends:
+                        fail(f"{netlist.path}: input {name} names no register of the release")
+                    old_name, old_pin, old_clock = old_ends[register]
+                    values[port] = simulate(old, old.cells[old_name][1][old_pin], old_values, functions)
+                else:
+                    values[port] = leaf_value(("register", register, pin))
+            elif new.ports.get(port) == "input":
+                values[port] = leaf_value(("port", port))
+            else:
+                fail(f"{netlist.path}: input {name} is neither a register pin nor an input port")
+        hand_values[group] = values
+        memo = dict(values)
+        for key in keys:
+            name, pin, clock = new_ends[key]
+            expected = simulate(new, new.cells[name][1][pin], new_values, functions)
+            if simulate(netlist, "\\" + key, memo, functions) != expected:
+                fail(f"{netlist.path}: the new D of {key} differs from the patched netlist's on random patterns")
+
     # Cones, each cell once, in the group of the first register that reaches it
     order = sorted(touched, key=lambda key: ([group for group, pattern in groups].index(touched[key]), key))
     cell_group = {}
     inputs = {}
     for key in order:
+        if touched[key] in hand:
+            continue
         name, pin, clock = new_ends[key]
         pending = [new.cells[name][1][pin]]
         seen = set()
@@ -484,6 +532,39 @@ def main():
             else:
                 fail(f"cone input {net} is driven by {name} ({master}), a {cell_kind}")
 
+    # Hand patches' inputs, cells and nets
+    hand_cells = defaultdict(int)
+    hand_outputs = {}
+    for group, netlist in hand.items():
+        def hand_net(net):
+            return new_name("slice_crc_read_net", net)
+        for port, direction in netlist.ports.items():
+            if direction != "input":
+                continue
+            name = port.lstrip("\\")
+            if "/" in name:
+                register, pin = name.rsplit("/", 1)
+                if register in added:
+                    register_name, data_pin, clock = new_ends[register]
+                    names[("slice_crc_read_net", port)] = net_name(new.cells[register_name][1][pin])
+                    leaf_kinds["new register"] += 1
+                else:
+                    lines.append(f"net {hand_net(port)} register {db_name(old_ends[register][0])} {pin}")
+                    leaf_kinds["register" if pin != "D" else "old D"] += 1
+            else:
+                lines.append(f"net {hand_net(port)} port {port}")
+                leaf_kinds["port"] += 1
+        for name in sorted(netlist.cells):
+            master, pins = netlist.cells[name]
+            cell = new_name("slice_crc_read", name)
+            lines.append(f"cell {cell} {master} {group}")
+            for pin, net in sorted(pins.items()):
+                lines.append(f"pin {cell} {pin} {hand_net(net)}")
+            hand_cells[group] += 1
+        for port, direction in netlist.ports.items():
+            if direction == "output":
+                hand_outputs[port.lstrip("\\")] = hand_net(port)
+
     for name in sorted(cell_group):
         master, pins = new.cells[name]
         lines.append(f"cell {cell_name(name)} {master} {cell_group[name]}")
@@ -513,7 +594,8 @@ def main():
             lines.append(f"pin {db_name(name)} QN {net_name(pins['QN'])}")
             flops += 1
         else:
-            lines.append(f"reconnect {db_name(old_ends[key][0])} {pin} {net_name(pins[pin])} {touched[key]}")
+            net = hand_outputs[key] if touched[key] in hand else net_name(pins[pin])
+            lines.append(f"reconnect {db_name(old_ends[key][0])} {pin} {net} {touched[key]}")
             reconnected += 1
 
     with open(args.patch, "w") as file:
@@ -525,6 +607,8 @@ def main():
         by_group[touched[key]][0 if key in added else 1] += 1
     for name, group in cell_group.items():
         by_group[group][2] += 1
+    for group, count in hand_cells.items():
+        by_group[group][2] += count
     report = [
         f"old netlist  {args.old}: {len(old.cells)} cells, {len(old_ends)} registers and clock gates",
         f"new netlist  {args.new}: {len(new.cells)} cells, {len(new_ends)} registers and clock gates",
@@ -535,6 +619,9 @@ def main():
         new_count, changed_count, cells = by_group[group]
         report.append(f"{group:<10} {new_count:>5} {changed_count:>8} {cells:>11}")
     report.append("")
+    for group, netlist in hand.items():
+        report.append(f"{group}: {hand_cells[group]} cells from {netlist.path}, each output equal to the patched"
+                      f" netlist's D on {PATTERNS} random patterns")
     report.append(f"built differently but equal on {PATTERNS} random patterns: {len(simulated)} registers and pins")
     report.append("cone inputs: " + ", ".join(f"{count} {name}" for name, count in sorted(leaf_kinds.items())))
     with open(args.report, "w") as file:
@@ -543,6 +630,7 @@ def main():
     print(f"flow: slice_crc_registers_new {len(added)}")
     print(f"flow: slice_crc_registers_changed {len(changed)}")
     print(f"flow: slice_crc_cone_cells {len(cell_group)}")
+    print(f"flow: slice_crc_hand_cells {sum(hand_cells.values())}")
     print(f"flow: slice_crc_flops_added {flops}")
     print(f"flow: slice_crc_registers_reconnected {reconnected}")
 

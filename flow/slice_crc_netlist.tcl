@@ -114,6 +114,7 @@ set new_flops {}
 set flop_clock {}
 set reconnected {}
 set unloaded {}
+set existing {}
 set ties 0
 proc patch_net {name} {
   if {![dict exists $::nets $name]} {
@@ -148,6 +149,7 @@ foreach record $records {
             error "slice_crc: no net on port [lindex $fields 3]"
           }
           dict set nets $name [$bterm getNet]
+          dict set existing $name 1
         }
         register - macro {
           lassign [lrange $fields 3 4] inst_name pin
@@ -160,6 +162,7 @@ foreach record $records {
             error "slice_crc: $inst_name/$pin has no net"
           }
           dict set nets $name [$iterm getNet]
+          dict set existing $name 1
         }
         tie {
           lassign [lrange $fields 3 4] master pin
@@ -176,6 +179,14 @@ foreach record $records {
     }
     cell {
       lassign $fields kind name master group
+      # The CRC network's gates start at LVT. The release's synthesis maps
+      # at RVT and its placement and tree stages' repair then sped up what
+      # missed, which the ECO's cells skip; routed at RVT, the network's
+      # seven XOR levels took 80 to 165 ps each at SS and missed by 189 ps.
+      # Leakage recovery takes back what has slack.
+      if {$group eq "signature"} {
+        regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} master
+      }
       set inst [new_inst $master $name]
       lappend new_cells $inst
       dict set group_of $inst $group
@@ -223,7 +234,48 @@ foreach inst $new_cells {
     }
   }
 }
-figure slice_crc_cells_copied [expr {[llength $new_cells] - [llength $new_flops] - $ties}]
+
+# Taps
+# An existing net that the patch gives more than one new load gains one
+# load alone, a buffer that drives the new loads, as the plan has it for
+# the W data nets and the handshake. On the first routed ECO, the W data
+# registers drove their own loads and up to five XOR gates over 10 to
+# 20 um (22 fF, 350 ps of slew at SS), 220 ps of clock-to-output before
+# the seven XOR levels, and the CRC missed setup by 189 ps.
+set new_set {}
+foreach inst $new_cells {
+  dict set new_set $inst 1
+}
+set taps 0
+set tapped_loads 0
+set tap_cells {}
+dict for {name dummy} $existing {
+  set net [dict get $nets $name]
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_set [$iterm getInst]] && [$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < 2} continue
+  set master [expr {[llength $loads] > 4 ? "BUFx4f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+  set tap [new_inst $master slice_crc_tap_$taps]
+  set tap_net [odb::dbNet_create $block slice_crc_tap_net_$taps]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  lappend new_cells $tap
+  lappend tap_cells $tap
+  dict set group_of $tap tap
+  incr taps
+  incr tapped_loads [llength $loads]
+}
+figure slice_crc_taps "$taps buffers for $tapped_loads new loads"
+figure slice_crc_cells_copied [expr {[llength $new_cells] - [llength $new_flops] - $ties - $taps}]
 figure slice_crc_flops_added [llength $new_flops]
 figure slice_crc_registers_reconnected [llength $reconnected]
 
@@ -315,6 +367,24 @@ foreach inst $new_flops {
   }
 }
 
+foreach tap $tap_cells {
+  set source [[$tap findITerm A] getNet]
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set position $tap [centre [$iterm getInst]]
+    }
+  }
+  foreach bterm [$source getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      dict set position $tap [list $x $y]
+    }
+  }
+  if {![dict exists $position $tap]} {
+    error "slice_crc: [$tap getName] has no driver"
+  }
+}
+
 set pull_limit 40
 set movable {}
 foreach inst $new_cells {
@@ -331,8 +401,16 @@ foreach inst $movable {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > $pull_limit} continue
     foreach other [$net getITerms] {
-      if {[dict exists $new_set [$other getInst]]} continue
-      lassign [centre [$other getInst]] x y
+      set other_inst [$other getInst]
+      if {[dict exists $new_set $other_inst]} {
+        # New cells that stand already (the bus registers) and taps, at
+        # the register or port that drives them, count as well
+        if {[dict exists $position $other_inst]} {
+          dict lappend sums $group [dict get $position $other_inst]
+        }
+        continue
+      }
+      lassign [centre $other_inst] x y
       dict lappend sums $group [list $x $y]
     }
   }
@@ -891,75 +969,182 @@ dict for {name pins} $before {
 }
 
 # Wires over the new pins
-# Held wires of other nets cross the new cells' pins on M1 and M2, where
-# the fill stood, and the router could not reach the pins beneath them
-# (160 shorts on M2 left after 20 passes, with the routed database before
-# the release's ECO as input). Those nets lose their wires and are routed
-# again with the changed ones, on the guides that they have. Clock nets
-# keep theirs, since no existing register's clock wire may change.
+# Held wires of other nets lie over the new cells' pins, where the fill
+# stood. With every other wire held, 160 shorts on M2 were left after 20
+# passes (the routed database before the release's ECO as input); with
+# every net that crossed a new pin on M1 or M2 routed again, the ECO routed
+# clean but 3,409 held nets lost their wires (run 14). Those that stand in
+# a pin's way lose them now: a net with M1 or a V1 via within a spacing of
+# a new pin, and, where every M2 track over a pin is taken by held metal
+# (wires, V1 and V2 vias) within a via's reach of it, the nets on the track
+# over it that free it at the least cost. Clock nets keep theirs, since no
+# existing register's clock wire may change; legalization kept the new
+# cells off their M1 and M2 wires. SLICE_CRC_CLEAR=crossing takes run 14's
+# rule back.
+set clear_rule [expr {[info exists ::env(SLICE_CRC_CLEAR)] ? $::env(SLICE_CRC_CLEAR) : "blocking"}]
+if {$clear_rule ni {blocking crossing}} {
+  error "slice_crc: SLICE_CRC_CLEAR is $clear_rule, not blocking or crossing"
+}
 set bin [dbu 2.0]
-set margin [dbu 0.15]
+set spacing [dbu 0.018]
+set reach [dbu 0.040]
+set margin [expr {$clear_rule eq "crossing" ? [dbu 0.15] : $reach}]
+# The M2 tracks repeat with each row, 36 nm apart with wider steps at the
+# rails, so they are looked up in their list
+set m2_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M2]]
+set m2_tracks [lsort -integer -unique [$m2_grid getGridY]]
+if {[llength $m2_tracks] < 2} {
+  error "slice_crc: no M2 tracks"
+}
+set track_pitch [dbu 0.036]
+set pins {}
 set bins {}
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
     set box [$iterm getBBox]
-    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    lassign $area x1 y1 x2 y2
-    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
-        dict lappend bins "$bx $by" $area
+    set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set index [llength $pins]
+    lappend pins $pin
+    lassign $pin x1 y1 x2 y2
+    for {set bx [expr {($x1 - $margin) / $bin}]} {$bx <= ($x2 + $margin) / $bin} {incr bx} {
+      for {set by [expr {($y1 - $margin) / $bin}]} {$by <= ($y2 + $margin) / $bin} {incr by} {
+        dict lappend bins "$bx $by" $index
       }
     }
   }
 }
 
-proc over_new_cell {x1 y1 x2 y2} {
+# Held shapes near each pin: conflicts on M1 and V1, and what takes M2
+# tracks over it
+proc pins_near {x1 y1 x2 y2} {
+  set found {}
   for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
     for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
-      if {![dict exists $::bins "$bx $by"]} continue
-      foreach area [dict get $::bins "$bx $by"] {
-        lassign $area ax1 ay1 ax2 ay2
-        if {$x1 < $ax2 && $ax1 < $x2 && $y1 < $ay2 && $ay1 < $y2} {
-          return 1
+      if {[dict exists $::bins "$bx $by"]} {
+        foreach index [dict get $::bins "$bx $by"] {
+          dict set found $index 1
         }
       }
     }
   }
-  return 0
+  return [dict keys $found]
 }
-
-set low_layers {M1 M2}
 set changed_names {}
 foreach name $changed {
   dict set changed_names $name 1
 }
-set cleared 0
+set to_clear {}
+set track_users {}
+set clock_conflicts 0
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $changed_names [$net getName]]} continue
+  if {$wire eq "NULL" || [dict exists $changed_names [$net getName]]} continue
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
   foreach shape [wire_shapes $wire] {
     if {[lindex $shape 0] eq "via"} {
       lassign $shape kind via x y
-      set low [expr {[[$via getBottomLayer] getName] in $low_layers}]
-      set box [list $x $y $x $y]
+      set layer V[string range [[$via getBottomLayer] getName] 1 end]
+      set half [expr {$clear_rule eq "crossing" ? 0 : $track_pitch / 2}]
+      set box [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
     } else {
-      set low [expr {[[lindex $shape 0] getName] in $low_layers}]
+      set layer [[lindex $shape 0] getName]
       set box [lrange $shape 1 4]
     }
-    if {$low && [over_new_cell {*}$box]} {
-      odb::dbWire_destroy $wire
-      lappend changed [$net getName]
-      incr cleared
-      break
+    if {$clear_rule eq "crossing"} {
+      if {$layer ni {M1 M2 V1 V2} || $clock} continue
+      foreach index [pins_near {*}$box] {
+        lassign [lindex $pins $index] x1 y1 x2 y2
+        lassign $box sx1 sy1 sx2 sy2
+        if {$sx1 < $x2 + $margin && $x1 - $margin < $sx2 && $sy1 < $y2 + $margin && $y1 - $margin < $sy2} {
+          dict set to_clear [$net getName] 1
+        }
+      }
+      continue
+    }
+    if {$layer ni {M1 V1 M2 V2}} continue
+    lassign $box sx1 sy1 sx2 sy2
+    foreach index [pins_near {*}$box] {
+      lassign [lindex $pins $index] x1 y1 x2 y2
+      if {$layer in {M1 V1} && $sx1 < $x2 + $spacing && $x1 - $spacing < $sx2
+          && $sy1 < $y2 + $spacing && $y1 - $spacing < $sy2} {
+        if {$clock} {
+          incr clock_conflicts
+        } else {
+          dict set to_clear [$net getName] 1
+        }
+      }
+      if {$layer in {M2 V1 V2} && $sx1 < $x2 + $reach && $x1 - $reach < $sx2} {
+        dict lappend track_users $index [list [$net getName] $clock $sy1 $sy2]
+      }
     }
   }
+}
+set blocked_pins 0
+set clock_blocked 0
+dict for {index users} $track_users {
+  lassign [lindex $pins $index] x1 y1 x2 y2
+  set first [expr {[lsearch -integer -sorted -bisect $m2_tracks [expr {$y1 - 1}]] + 1}]
+  set last [lsearch -integer -sorted -bisect $m2_tracks $y2]
+  set choices {}
+  set free 0
+  for {set track $first} {$track <= $last} {incr track} {
+    set y [lindex $m2_tracks $track]
+    set names {}
+    set clocked 0
+    foreach user $users {
+      lassign $user name clock sy1 sy2
+      if {$sy1 <= $y && $y <= $sy2} {
+        dict set names $name 1
+        set clocked [expr {$clocked || $clock}]
+      }
+    }
+    if {![dict size $names]} {
+      set free 1
+      break
+    }
+    if {!$clocked} {
+      lappend choices [dict keys $names]
+    }
+  }
+  if {$free || $first > $last} continue
+  incr blocked_pins
+  if {![llength $choices]} {
+    incr clock_blocked
+    continue
+  }
+  set best ""
+  set best_cost 1000000
+  foreach names $choices {
+    set cost 0
+    foreach name $names {
+      if {![dict exists $to_clear $name]} {
+        incr cost
+      }
+    }
+    if {$cost < $best_cost} {
+      set best $names
+      set best_cost $cost
+    }
+  }
+  foreach name $best {
+    dict set to_clear $name 1
+  }
+}
+set cleared 0
+foreach name [dict keys $to_clear] {
+  set net [$block findNet $name]
+  odb::dbWire_destroy [$net getWire]
+  lappend changed $name
+  incr cleared
+}
+if {$clock_conflicts || $clock_blocked} {
+  error "slice_crc: clock wires conflict with new pins ($clock_conflicts shapes on M1 and V1, $clock_blocked pins blocked on M2)"
 }
 figure slice_crc_nets_changed [llength $changed]
 figure slice_crc_nets_unwired $unwired
 figure slice_crc_nets_removed $gone
-figure slice_crc_nets_cleared $cleared
+figure slice_crc_nets_cleared "$cleared ($clear_rule rule, $blocked_pins pins blocked on M2)"
 
 # Cells added, removed and resized against the start
 set added 0
@@ -1008,8 +1193,8 @@ puts -nonewline $report [read $diff]
 close $diff
 puts $report ""
 foreach {label value} [list \
-    "cells added" "$added: [llength $new_flops] flops, $buffer_index leaf clock buffers, $ties ties,\
- [expr {[llength $new_cells] - [llength $new_flops] - $buffer_index - $ties}] gates" \
+    "cells added" "$added: [llength $new_flops] flops, $buffer_index leaf clock buffers, $ties ties, $taps taps,\
+ [expr {[llength $new_cells] - [llength $new_flops] - $buffer_index - $ties - $taps}] gates" \
     "cells removed" "$removed dead gates, $fill_removed fill and decap cells" \
     "cells resized" $resized \
     "existing cells moved" $moved \
