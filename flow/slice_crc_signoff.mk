@@ -15,9 +15,9 @@ $(ECO_ROUTE)/5_5_eco.spef: $(ECO_ROUTE)/5_5_eco.odb flow/extract.tcl flow/common
 	@$(call eco_stage_env,$(ECO_ROUTE)) EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl \
 	  > $(ECO_LOGS)/route_extract.log 2>&1 || (tail -30 $(ECO_LOGS)/route_extract.log; exit 1)
 
-$(ECO_ROUTE)/5_5_setup.odb: $(ECO_ROUTE)/5_5_eco.spef flow/setup_vt.tcl flow/common.tcl $(SDC_FILES)
+$(ECO_ROUTE)/5_5_setup.odb: $(ECO_ROUTE)/5_5_eco.spef flow/slice_crc_setup_vt.tcl flow/common.tcl $(SDC_FILES)
 	@echo "eco: setup and hold recovery by Vt"
-	@$(call eco_stage_env,$(ECO_ROUTE)) $(OPENROAD) flow/setup_vt.tcl > $(ECO_LOGS)/route_setup.log 2>&1 \
+	@$(call eco_stage_env,$(ECO_ROUTE)) $(OPENROAD) flow/slice_crc_setup_vt.tcl > $(ECO_LOGS)/route_setup.log 2>&1 \
 	  || (tail -30 $(ECO_LOGS)/route_setup.log; exit 1)
 	@grep -h "^flow:" $(ECO_LOGS)/route_setup.log || true
 
@@ -55,9 +55,9 @@ $(ECO_REPAIR)/5_5_eco.spef: $(ECO_REPAIR)/5_5_eco.odb flow/extract.tcl flow/comm
 	@$(call eco_stage_env,$(ECO_REPAIR)) EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl \
 	  > $(ECO_LOGS)/repair_extract_after.log 2>&1 || (tail -30 $(ECO_LOGS)/repair_extract_after.log; exit 1)
 
-$(ECO_REPAIR)/5_5_setup.odb: $(ECO_REPAIR)/5_5_eco.spef flow/setup_vt.tcl flow/common.tcl $(SDC_FILES)
+$(ECO_REPAIR)/5_5_setup.odb: $(ECO_REPAIR)/5_5_eco.spef flow/slice_crc_setup_vt.tcl flow/common.tcl $(SDC_FILES)
 	@echo "eco: setup and hold recovery by Vt after the repair round"
-	@$(call eco_stage_env,$(ECO_REPAIR)) $(OPENROAD) flow/setup_vt.tcl > $(ECO_LOGS)/repair_setup.log 2>&1 \
+	@$(call eco_stage_env,$(ECO_REPAIR)) $(OPENROAD) flow/slice_crc_setup_vt.tcl > $(ECO_LOGS)/repair_setup.log 2>&1 \
 	  || (tail -30 $(ECO_LOGS)/repair_setup.log; exit 1)
 	@grep -h "^flow:" $(ECO_LOGS)/repair_setup.log || true
 

@@ -95,14 +95,12 @@ scheme = "reset"
 from = ["setup_cdc_reset", "status_cdc_reset", "u_ring_reset_sync.u_stage2"]
 reason = "each domain's synchronized reset (for clk, the handshakes' own reset registers) reaches the other end of both handshakes through a two-flop synchronizer there"
 
-# The ECO against release 1.0's final database. No start cell moves; the
-# release's fill and decap are removed and placed again around the new
-# cells, which placement counts as moved.
+# The ECO against release 1.0's final database: no start cell moves or
+# goes (the read-back is a patch on the release's read multiplexer, which
+# stays whole), and the pins, their order, the outline and the ports stay
 [frozen]
 start = "$flow/final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "ports"]
-except = ["FILLER*", "DECAP*"]
-reason = "the functional ECO puts fill and decap back around the signature's new cells"
 
 # The ECO's own bounds, from the plan's sizes: 96 flops, about 1,200 cells
 # of CRC network, about 100 cells of read-back and a few leaf buffers
