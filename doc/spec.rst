@@ -817,6 +817,38 @@ Every other register keeps its name and its next-state function, and no
 clock gate is added or changed. The sign-off equivalence check compares the
 final netlist register by register with the patched synthesis.
 
+The ECO copies the cones of the first three groups (1,365 cells) but not
+that of the read-back. Synthesis of the patched RTL builds the ring node's
+read multiplexer anew (1,161 cells against the release's 640), and copying
+it would have replaced the release's multiplexer whole. We patch the
+release's multiplexer instead, in 43 kit cells (``eco/slice_crc_read.v``).
+In release 1.0 the addresses 8F to 92 read 0, so each bit of out_q's next
+value becomes the release's next value ORed with the addressed signature
+byte, while a register read of one of those addresses is under way and
+the ring is out of reset. The byte is selected by address bits 1:0 alone,
+which differ across the four addresses. The netlist stage compares every
+output of the patch with the patched synthesis's next-state function on
+65,536 random patterns before it uses it, and sign-off's equivalence check
+proves it.
+
+An existing net that the patch gives more than one new load gets a buffer
+of its own (a tap) that drives those loads, so that the net gains a single
+load. On release 1.0's database there are 52 taps for 193 new loads, most
+of them on the W data nets. The CRC network's gates start at LVT, since
+the release's synthesis maps at RVT and relies on its later repair stages,
+which the new cells skip. Leakage recovery returns those with slack.
+
+=====================  ======================================================
+cells added            1,562: 96 flops, 1,365 copied gates, 43 read-back
+                       cells, 52 taps, 6 leaf clock buffers
+cells removed, moved   none
+nets changed           1,801 by the netlist stage, 1,893 with the held nets
+                       that the probe route clears
+utilization            59.4% before, 60.2% after (15,379.0 and 15,614.6 um2)
+=====================  ======================================================
+
+These are run 15's figures, before repair after routing.
+
 Timing
 ~~~~~~
 

@@ -102,20 +102,45 @@ $(SLICE_CRC_ROUTE)/5_5_eco_patched.odb: $(FLOW_BUILD)/final.odb $(SLICE_CRC_PATC
 slice-crc-netlist: $(SLICE_CRC_ROUTE)/5_5_eco_patched.odb
 
 # The release's ECO routing sessions on the patched database, as the
-# 5_5_eco.odb rule in flow/eco.mk runs them after its own repair session
-$(SLICE_CRC_ROUTE)/5_5_eco.odb: $(SLICE_CRC_ROUTE)/5_5_eco_patched.odb $(ECO_SCRIPTS) flow/common.tcl
+# 5_5_eco.odb rule in flow/eco.mk runs them after its own repair session,
+# in rounds of a few passes (flow/slice_crc_route.tcl). Where a round leaves
+# violations, the held nets that they name lose their wires and the next
+# round routes them with the changed nets.
+SLICE_CRC_ROUTE_PASSES = 10
+SLICE_CRC_ROUTE_ROUNDS = 4
+
+# Routing rounds in folder $(1), with the stage environment $(2), after
+# its eco_hold session; none where that found no changed net
+define slice_crc_rounds
+for round in $$(seq $(SLICE_CRC_ROUTE_ROUNDS)); do \
+  [ -s $(1)/5_5_eco_regions.txt ] || break; \
+  start=$$(date +%s); \
+  $(2) ECO_REGION=1 SLICE_CRC_ROUTE_PASSES=$(SLICE_CRC_ROUTE_PASSES) \
+    openroad -threads $(SLICE_CRC_ROUTE_THREADS) -no_init -exit flow/slice_crc_route.tcl \
+    > $(1)/logs/route_$$round.log 2>&1 || { tail -30 $(1)/logs/route_$$round.log; exit 1; }; \
+  echo "flow: slice_crc_route_$${round}_seconds $$(($$(date +%s) - start))"; \
+  grep -h "^flow: slice_crc_route_violations" $(1)/logs/route_$$round.log; \
+  [ -s $(1)/5_5_eco_wires_1.txt ] && break; \
+  [ $$round -lt $(SLICE_CRC_ROUTE_ROUNDS) ] || { echo "slice_crc: violations left after $$round rounds"; exit 1; }; \
+  cp $(1)/reports/5_5_eco_drc_1.rpt $(1)/reports/slice_crc_route_$$round.rpt; \
+  $(2) SLICE_CRC_ROUTE_REPORT=$(1)/reports/slice_crc_route_$$round.rpt \
+    $(OPENROAD) flow/slice_crc_clear.tcl > $(1)/logs/clear_$$round.log 2>&1 \
+    || { tail -30 $(1)/logs/clear_$$round.log; exit 1; }; \
+  grep -h "^flow:" $(1)/logs/clear_$$round.log; \
+  ECO_REGIONS=1 $(2) $(OPENROAD) flow/eco_hold.tcl > $(1)/logs/eco_hold_$$round.log 2>&1 \
+    || { tail -30 $(1)/logs/eco_hold_$$round.log; exit 1; }; \
+done
+endef
+
+$(SLICE_CRC_ROUTE)/5_5_eco.odb: $(SLICE_CRC_ROUTE)/5_5_eco_patched.odb $(ECO_SCRIPTS) flow/common.tcl \
+    flow/slice_crc_route.tcl flow/slice_crc_clear.tcl
 	@echo "slice_crc_route"
-	@ECO_REGIONS=$(ECO_REGIONS) $(call slice_crc_session,eco_hold,4)
-	@for region in $$(seq $$(wc -l < $(SLICE_CRC_ROUTE)/5_5_eco_regions.txt)); do \
-	  start=$$(date +%s); \
-	  ECO_REGION=$$region $(slice_crc_env) openroad -threads $(SLICE_CRC_ROUTE_THREADS) -no_init -exit flow/eco_route.tcl \
-	    > $(SLICE_CRC_LOGS)/eco_route_$$region.log 2>&1 || { tail -30 $(SLICE_CRC_LOGS)/eco_route_$$region.log; exit 1; }; \
-	  echo "flow: eco_route_$${region}_seconds $$(($$(date +%s) - start))"; \
-	done
+	@$(call slice_crc_session,eco_hold,4,ECO_REGIONS=1)
+	@$(call slice_crc_rounds,$(SLICE_CRC_ROUTE),$(slice_crc_env))
 	@$(call slice_crc_session,eco_merge,4)
 	@$(call slice_crc_session,eco_check,4)
-	@grep -h "^flow:" $(SLICE_CRC_LOGS)/eco_hold.log $(SLICE_CRC_LOGS)/eco_route_*.log \
-	  $(SLICE_CRC_LOGS)/eco_merge.log $(SLICE_CRC_LOGS)/eco_check.log || true
+	@grep -h "^flow:" $(SLICE_CRC_LOGS)/eco_hold*.log $(SLICE_CRC_LOGS)/eco_merge.log $(SLICE_CRC_LOGS)/eco_check.log \
+	  2>/dev/null || true
 
 slice-crc-route: $(SLICE_CRC_ROUTE)/5_5_eco.odb
 

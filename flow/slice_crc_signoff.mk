@@ -24,7 +24,7 @@ $(ECO_ROUTE)/5_5_setup.odb: $(ECO_ROUTE)/5_5_eco.spef flow/slice_crc_setup_vt.tc
 # Round 2: the release's timing ECO, recovery and leakage stages on round
 # 1's result, in a folder of their own under the names those stages read
 $(ECO_REPAIR)/5_4_detail_route.odb: $(ECO_ROUTE)/5_5_setup.odb
-	@mkdir -p $(ECO_REPAIR)/reports
+	@mkdir -p $(ECO_REPAIR)/reports $(ECO_REPAIR)/logs
 	@cp $< $@
 
 $(ECO_REPAIR)/5_4_detail_route.spef: $(ECO_REPAIR)/5_4_detail_route.odb flow/extract.tcl flow/common.tcl
@@ -36,18 +36,14 @@ repair_session = $(call eco_stage_env,$(ECO_REPAIR)) openroad -threads $(2) -no_
   > $(ECO_LOGS)/repair_$(1).log 2>&1 || (tail -30 $(ECO_LOGS)/repair_$(1).log; exit 1)
 
 $(ECO_REPAIR)/5_5_eco.odb: $(ECO_REPAIR)/5_4_detail_route.odb $(ECO_REPAIR)/5_4_detail_route.spef $(ECO_SCRIPTS) \
-    flow/common.tcl $(SDC_FILES)
+    flow/common.tcl $(SDC_FILES) flow/slice_crc_route.tcl flow/slice_crc_clear.tcl
 	@echo "eco: repair round"
 	@$(call repair_session,eco,4)
-	@ECO_REGIONS=$(ECO_REGIONS) $(call repair_session,eco_hold,4)
-	@for region in $$(seq $$(wc -l < $(ECO_REPAIR)/5_5_eco_regions.txt)); do \
-	  ECO_REGION=$$region $(call eco_stage_env,$(ECO_REPAIR)) openroad -threads $(ROUTE_THREADS) -no_init -exit \
-	    flow/eco_route.tcl > $(ECO_LOGS)/repair_eco_route_$$region.log 2>&1 \
-	    || { tail -30 $(ECO_LOGS)/repair_eco_route_$$region.log; exit 1; }; \
-	done
+	@ECO_REGIONS=1 $(call repair_session,eco_hold,4)
+	@$(call slice_crc_rounds,$(ECO_REPAIR),$(call eco_stage_env,$(ECO_REPAIR)))
 	@$(call repair_session,eco_merge,4)
 	@$(call repair_session,eco_check,4)
-	@grep -h "^flow:" $(ECO_LOGS)/repair_eco.log $(ECO_LOGS)/repair_eco_hold.log $(ECO_LOGS)/repair_eco_route_*.log \
+	@grep -h "^flow:" $(ECO_LOGS)/repair_eco.log $(ECO_LOGS)/repair_eco_hold.log $(ECO_REPAIR)/logs/*.log \
 	  $(ECO_LOGS)/repair_eco_merge.log $(ECO_LOGS)/repair_eco_check.log 2>/dev/null || true
 
 $(ECO_REPAIR)/5_5_eco.spef: $(ECO_REPAIR)/5_5_eco.odb flow/extract.tcl flow/common.tcl
