@@ -470,99 +470,6 @@ for {set pass 0} {$pass < 60} {incr pass} {
   }
 }
 
-# Clock
-# Each group of up to 16 new flops within 30 um gets a leaf buffer of its
-# own, driven from the input net of the nearest existing leaf buffer under
-# the same clock gate or port. No existing leaf net gains or loses a pin,
-# so no existing register's clock wire changes.
-proc spread {insts} {
-  set xs [lmap inst $insts {lindex [dict get $::position $inst] 0}]
-  set ys [lmap inst $insts {lindex [dict get $::position $inst] 1}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc split_group {insts size limit} {
-  if {[llength $insts] <= $size && [spread $insts] <= $limit} {
-    return [list $insts]
-  }
-  set xs [lmap inst $insts {lindex [dict get $::position $inst] 0}]
-  set ys [lmap inst $insts {lindex [dict get $::position $inst] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lmap entry [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [dict get $::position $inst] $axis]}]] {
-    lindex $entry 0
-  }]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size $limit] \
-    [split_group [lrange $sorted $half end] $size $limit]]
-}
-
-set by_clock {}
-foreach inst $new_flops {
-  dict lappend by_clock [dict get $flop_clock $inst] $inst
-}
-set clock_groups {}
-set buffer_index 0
-dict for {clock flops} $by_clock {
-  lassign $clock clock_kind clock_name
-  if {$clock_kind eq "port"} {
-    set root [[$block findBTerm $clock_name] getNet]
-  } else {
-    set gate [$block findInst $clock_name]
-    if {$gate eq "NULL"} {
-      error "slice_crc: no clock gate $clock_name in the database"
-    }
-    set root [[$gate findITerm GCLK] getNet]
-  }
-  set candidates {}
-  foreach leaf [tree_leaves $root] {
-    set driver [net_driver $leaf]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set input [[$driver getInst] findITerm A]
-    if {[$input getNet] eq "NULL" || [llength [register_clock_pins [$input getNet]]]} continue
-    lappend candidates [$driver getInst]
-  }
-  if {![llength $candidates]} {
-    error "slice_crc: no leaf buffer under $clock_kind $clock_name"
-  }
-  foreach group [split_group $flops 16 [dbu 30.0]] {
-    set sum_x 0
-    set sum_y 0
-    foreach inst $group {
-      lassign [dict get $position $inst] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    set best ""
-    foreach candidate $candidates {
-      lassign [centre $candidate] cx cy
-      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $candidate
-        set best_distance $distance
-      }
-    }
-    set buffer [new_inst [[$best getMaster] getName] slice_crc_clock_$buffer_index]
-    set leaf [odb::dbNet_create $block slice_crc_clock_net_$buffer_index]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm Y] connect $leaf
-    foreach inst $group {
-      [$inst findITerm CLK] connect $leaf
-    }
-    lappend new_cells $buffer
-    dict set group_of $buffer [dict get $group_of [lindex $group 0]]
-    dict set position $buffer [list $x $y]
-    lappend clock_groups $group
-    figure slice_crc_clock_$buffer_index [format "%s for %d flops of %s %s, from the input of %s %.1f um away" \
-      [[$best getMaster] getName] [llength $group] $clock_kind $clock_name [$best getName] [um $best_distance]]
-    incr buffer_index
-  }
-}
-
 # Spreading and legalization with every old cell locked
 set locked {}
 foreach inst [$block getInsts] {
@@ -624,7 +531,123 @@ foreach net [$block getNets] {
 }
 figure slice_crc_placement_blockages [llength $blockages]
 detailed_placement
-foreach inst $locked {
+
+# Clock
+# Each group of up to 8 new flops within 10 um, at their legal places, gets
+# a leaf buffer of its own, driven from the input net of the nearest
+# existing leaf buffer under the same clock gate or port. No existing leaf
+# net gains or loses a pin, so no existing register's clock wire changes.
+# Groups of 16 within 30 um, formed before the flops were spread, reached
+# 61 to 78 ps of clock slew at 29 flops on run 15's first routed ECO against
+# the 60 ps bound, and the release's repair moved those flops onto existing
+# leaves.
+foreach inst $new_flops {
+  dict set position $inst [centre $inst]
+}
+proc spread {insts} {
+  set xs [lmap inst $insts {lindex [dict get $::position $inst] 0}]
+  set ys [lmap inst $insts {lindex [dict get $::position $inst] 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_group {insts size limit} {
+  if {[llength $insts] <= $size && [spread $insts] <= $limit} {
+    return [list $insts]
+  }
+  set xs [lmap inst $insts {lindex [dict get $::position $inst] 0}]
+  set ys [lmap inst $insts {lindex [dict get $::position $inst] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap entry [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [dict get $::position $inst] $axis]}]] {
+    lindex $entry 0
+  }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size $limit] \
+    [split_group [lrange $sorted $half end] $size $limit]]
+}
+
+set by_clock {}
+foreach inst $new_flops {
+  dict lappend by_clock [dict get $flop_clock $inst] $inst
+}
+set clock_groups {}
+set clock_buffers {}
+set buffer_index 0
+dict for {clock flops} $by_clock {
+  lassign $clock clock_kind clock_name
+  if {$clock_kind eq "port"} {
+    set root [[$block findBTerm $clock_name] getNet]
+  } else {
+    set gate [$block findInst $clock_name]
+    if {$gate eq "NULL"} {
+      error "slice_crc: no clock gate $clock_name in the database"
+    }
+    set root [[$gate findITerm GCLK] getNet]
+  }
+  set candidates {}
+  foreach leaf [tree_leaves $root] {
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set input [[$driver getInst] findITerm A]
+    if {[$input getNet] eq "NULL" || [llength [register_clock_pins [$input getNet]]]} continue
+    lappend candidates [$driver getInst]
+  }
+  if {![llength $candidates]} {
+    error "slice_crc: no leaf buffer under $clock_kind $clock_name"
+  }
+  foreach group [split_group $flops 8 [dbu 10.0]] {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $group {
+      lassign [dict get $position $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set best ""
+    foreach candidate $candidates {
+      lassign [centre $candidate] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    set buffer [new_inst [[$best getMaster] getName] slice_crc_clock_$buffer_index]
+    set leaf [odb::dbNet_create $block slice_crc_clock_net_$buffer_index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf
+    foreach inst $group {
+      [$inst findITerm CLK] connect $leaf
+    }
+    lappend new_cells $buffer
+    lappend clock_buffers $buffer
+    dict set group_of $buffer [dict get $group_of [lindex $group 0]]
+    dict set position $buffer [list $x $y]
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] \
+      [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend clock_groups $group
+    figure slice_crc_clock_$buffer_index [format "%s for %d flops of %s %s, from the input of %s %.1f um away" \
+      [[$best getMaster] getName] [llength $group] $clock_kind $clock_name [$best getName] [um $best_distance]]
+    incr buffer_index
+  }
+}
+
+
+# The leaf buffers are legalized alone, the other new cells locked too
+set placed_new {}
+foreach inst $new_cells {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $clock_buffers} {
+    $inst setPlacementStatus LOCKED
+    lappend placed_new $inst
+  }
+}
+detailed_placement
+foreach inst [concat $locked $placed_new] {
   $inst setPlacementStatus PLACED
 }
 foreach blockage $blockages {
@@ -636,6 +659,7 @@ set worst 0
 set worst_inst ""
 set total 0
 foreach inst $new_cells {
+  if {![dict exists $spread $inst]} continue
   lassign [dict get $spread $inst] x y
   lassign [centre $inst] legal_x legal_y
   set displacement [expr {abs($legal_x - $x) + abs($legal_y - $y)}]
