@@ -533,7 +533,7 @@ figure slice_crc_placement_blockages [llength $blockages]
 detailed_placement
 
 # Clock
-# Each group of up to 8 new flops within 10 um, at their legal places, gets
+# Each group of up to 8 new flops within 20 um, at their legal places, gets
 # a leaf buffer of its own, driven from the input net of the nearest
 # existing leaf buffer under the same clock gate or port. No existing leaf
 # net gains or loses a pin, so no existing register's clock wire changes.
@@ -596,7 +596,7 @@ dict for {clock flops} $by_clock {
   if {![llength $candidates]} {
     error "slice_crc: no leaf buffer under $clock_kind $clock_name"
   }
-  foreach group [split_group $flops 8 [dbu 10.0]] {
+  foreach group [split_group $flops 8 [dbu 20.0]] {
     set sum_x 0
     set sum_y 0
     foreach inst $group {
