@@ -230,7 +230,7 @@ EDGE_COLOUR = 0xd000d0
 EDGE_WIDTH = 3
 ADDED_STYLES = {
     "flop": ("flops", 0xe41a1c, 0.4),
-    "gate": ("copied gates (CRC, snapshot, crossing)", 0x000000, 0.3),
+    "gate": ("copied gates", 0x000000, 0.3),
     "tap": ("tap buffers", 0x1f4fff, 0.5),
     "clock": ("clock leaf buffers", 0x00b000, 1.0),
     "read": ("read-back patch cells", 0xff8000, 0.5),
