@@ -148,7 +148,20 @@ foreach record $records {
           if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
             error "slice_crc: no net on port [lindex $fields 3]"
           }
-          dict set nets $name [$bterm getNet]
+          # Ports meet buffers first, so new loads go on the output of a
+          # buffer that the port drives (ring_in_frame's went on the port
+          # on run 15, which sign-off's port buffer check failed)
+          set port_net [$bterm getNet]
+          foreach iterm [$port_net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+              set output [[$iterm getInst] findITerm Y]
+              if {[$output getNet] ne "NULL"} {
+                set port_net [$output getNet]
+                break
+              }
+            }
+          }
+          dict set nets $name $port_net
           dict set existing $name 1
         }
         register - macro {
