@@ -1052,6 +1052,58 @@ foreach inst $new_cells {
   }
 }
 
+# The new cells' own metal on M1 and M2 (obstructions, flops' M2 among
+# them). The router takes held wires and cell metal alike as fixed and
+# checks neither against the other, and run 15's GDS had 45 shorts of held
+# nets to new cells, most to the inside of the new flops.
+set obstructions {}
+set obstruction_bins {}
+foreach inst $new_cells {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] origin_x origin_y
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    error "slice_crc: [$inst getName] stands in orientation $orient"
+  }
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni {M1 M2}} continue
+    lassign [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]] x1 y1 x2 y2
+    if {$orient in {MY R180}} {
+      lassign [list [expr {[$master getWidth] - $x2}] [expr {[$master getWidth] - $x1}]] x1 x2
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {[$master getHeight] - $y2}] [expr {[$master getHeight] - $y1}]] y1 y2
+    }
+    set box [list [expr {$origin_x + $x1}] [expr {$origin_y + $y1}] [expr {$origin_x + $x2}] [expr {$origin_y + $y2}]]
+    set index [llength $obstructions]
+    lappend obstructions [list [$layer getName] {*}$box]
+    lassign $box x1 y1 x2 y2
+    for {set bx [expr {($x1 - $spacing) / $bin}]} {$bx <= ($x2 + $spacing) / $bin} {incr bx} {
+      for {set by [expr {($y1 - $spacing) / $bin}]} {$by <= ($y2 + $spacing) / $bin} {incr by} {
+        dict lappend obstruction_bins "$bx $by" $index
+      }
+    }
+  }
+}
+figure slice_crc_new_cell_metal_shapes [llength $obstructions]
+proc obstruction_hit {layers x1 y1 x2 y2} {
+  for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
+    for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
+      if {![dict exists $::obstruction_bins "$bx $by"]} continue
+      foreach index [dict get $::obstruction_bins "$bx $by"] {
+        lassign [lindex $::obstructions $index] layer ox1 oy1 ox2 oy2
+        if {$layer in $layers && $x1 < $ox2 + $::spacing && $ox1 - $::spacing < $x2
+            && $y1 < $oy2 + $::spacing && $oy1 - $::spacing < $y2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set obstruction_conflicts 0
+
 # Held shapes near each pin: conflicts on M1 and V1, and what takes M2
 # tracks over it
 proc pins_near {x1 y1 x2 y2} {
@@ -1101,6 +1153,15 @@ foreach net [$block getNets] {
     }
     if {$layer ni {M1 V1 M2 V2}} continue
     lassign $box sx1 sy1 sx2 sy2
+    set layers [dict get {M1 M1 V1 {M1 M2} M2 M2 V2 M2} $layer]
+    if {[obstruction_hit $layers {*}$box]} {
+      if {$clock} {
+        incr clock_conflicts
+      } elseif {![dict exists $to_clear [$net getName]]} {
+        dict set to_clear [$net getName] 1
+        incr obstruction_conflicts
+      }
+    }
     foreach index [pins_near {*}$box] {
       lassign [lindex $pins $index] x1 y1 x2 y2
       if {$layer in {M1 V1} && $sx1 < $x2 + $spacing && $x1 - $spacing < $sx2
@@ -1181,7 +1242,8 @@ if {$clock_conflicts || $clock_blocked} {
 figure slice_crc_nets_changed [llength $changed]
 figure slice_crc_nets_unwired $unwired
 figure slice_crc_nets_removed $gone
-figure slice_crc_nets_cleared "$cleared ($clear_rule rule, $blocked_pins pins blocked on M2)"
+figure slice_crc_nets_cleared "$cleared ($clear_rule rule, $blocked_pins pins blocked on M2,\
+ $obstruction_conflicts on new cells' own metal)"
 
 # Cells added, removed and resized against the start
 set added 0
