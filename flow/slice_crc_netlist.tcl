@@ -543,7 +543,14 @@ foreach net [$block getNets] {
   }
 }
 figure slice_crc_placement_blockages [llength $blockages]
-detailed_placement
+
+# One gate found no site within the legalizer's default reach (DPL-0036,
+# slice_crc_gate_128454, after the port loads moved onto the port buffers),
+# so it is tried again with four times the reach
+if {[catch {detailed_placement} message]} {
+  puts "slice_crc: $message, legalized again with a longer reach"
+  detailed_placement -max_displacement {2000 400}
+}
 
 # Clock
 # Each group of up to 8 new flops within 20 um, at their legal places, gets
