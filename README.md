@@ -102,12 +102,18 @@ at status addresses 8F to 92 (interface, Slice signature), so that a whole
 slice can be checked against a known image over the ring. It is a
 functional ECO on release 1.0's final database: release 1.0's RTL, bench,
 constraints and flow are unchanged and still build release 1.0, the change
-is `eco/slice_crc_rtl.patch` and `eco/slice_crc_bench.patch` on a copy, and
-its sign-off configuration is `signoff/moonfish_lsr-slice_crc.toml` (same
-locked limits, a [frozen] table against release 1.0's final database, and
-goals on cells added and nets rerouted). No port, pin or outline changes.
+is `eco/slice_crc_rtl.patch` and `eco/slice_crc_bench.patch` on a copy plus
+the read-back patch `eco/slice_crc_read.v`, and its sign-off configuration
+is `signoff/moonfish_lsr-slice_crc.toml` (same locked limits, a [frozen]
+table against release 1.0's final database, and goals on cells added and
+nets rerouted). No port, pin or outline changes.
 
-Release 1.1 is not signed off: its whole build has not run to the end yet.
+Release 1.1 is not signed off: no build of it has passed sign-off yet.
+Run 15's database passed timing, equivalence, frozen, goals, power and
+drop but failed routing, LVS and the port buffer check, and run 16, with
+the fixes for those, is being built.
+
+![placed ECO on release 1.0: new cells by kind, the last M7 band's west edge in magenta](runs/slice_crc_placed.png)
 
 | item | state | from |
 |---|---|---|
@@ -115,16 +121,17 @@ Release 1.1 is not signed off: its whole build has not run to the end yet.
 | coverage, mutants on the patched RTL | 99.1% lines, 98.4% branches; 27 of 30 and 19 of 20 (same four survivors as 1.0) | same configuration |
 | patched model tests (zlib reference, parallel update) | 22 pass | CI |
 | patched synthesis | 94,977 cells, 13,440.4 um2 | run 14 |
-| netlist ECO on 1.0's final database | 2,628 cells added, 640 removed, none moved; no existing register's clock wire changed; chains 2,452 or 2,453 and 833; floorplan check passes; utilization 60.3% | run 14 |
-| goals cells added (1,700) and nets rerouted (2,000) | miss: 2,628 and 7,462, the read multiplexer's cone copied whole and nets crossing new pins rerouted (pending) | run 14 |
-| sign-off's drop on the placed ECO (before routing) | 2.94% against 3% (estimate; no wires yet) | run 14, `--only ir` |
-| routing of the changed nets alone, every other wire held | 6,822 nets in one region, 0 violations, 92,762 untouched wires unchanged, 40 min on 8 threads | run 14, after the fix in its record |
-| extraction, repair rounds, final database, views, sign-off, own checks | not run | |
+| netlist ECO on 1.0's final database | 1,577 cells added (96 flops, 1,365 copied gates, 43 read-back patch cells, 52 taps, 21 leaf clock buffers), none removed or moved; no existing register's clock wire changed; chains 2,452 or 2,453 and 833; floorplan check passes; utilization 60.2% | run 16 |
+| sign-off's drop on the placed ECO (before routing) | 2.94% against 3% (estimate; no wires yet) | run 15, `--only ir` |
+| sign-off on run 15's final database | SIGNOFF FAIL: 25 groups pass (setup +5.95 ps, hold +5.19 ps, 119.59 mW, 2.95%, 32,291 cycles, 1,580 cells added, 1,931 nets rerouted); routing and LVS fail on held wires over new cells, electrical on ring_in_frame | run 15 |
+| run 16: routing, repair, final database, views, sign-off, own checks | in progress | |
 
 Release 1.0 was rebuilt from committed files as run 14's start, with every
-figure of runs 12 and 13 ([runs/14-slice-crc.rst](runs/14-slice-crc.rst)).
-`make eco-signoff` builds release 1.1 from a clean checkout (release 1.0
-first, then the ECO), and runs its sign-off and own checks.
+figure of runs 12 and 13 ([runs/14-slice-crc.rst](runs/14-slice-crc.rst));
+runs 15 and 16 start from that database
+([runs/15-slice-crc.rst](runs/15-slice-crc.rst)). `make eco-signoff`
+builds release 1.1 from a clean checkout (release 1.0 first, then the ECO),
+and runs its sign-off and own checks.
 
 ## RTL freeze
 
@@ -183,6 +190,7 @@ from package registries.
 | `make slice-crc-netlist`, `slice-crc-route` | the netlist ECO on release 1.0's final database, and the release's ECO routing of its changed nets |
 | `make eco-final`, `eco-views`, `eco-own-checks`, `eco-signoff` | release 1.1's repair rounds, final database, GDS, views, own checks and sign-off |
 | `make eco-ir-placed`, `test-slice-crc` | sign-off's drop on the placed ECO; the netlist stage's checks on bad inputs |
+| `make eco-picture`, `test-eco-picture` | `runs/slice_crc_placed.png` from the placed ECO against release 1.0; the drawing's checks on bad inputs |
 | `make unit-size` | cells, flops and cell area by unit from the synthesized netlist, into `build/flow/reports/unit_size.rpt` (the tables of the specification, Physical design) |
 
 `build/` holds every flow and check output and is never committed. Detailed
@@ -190,16 +198,13 @@ routing takes 12 threads and more than 30 GB of memory.
 
 ## Open
 
-- Release 1.1: its ECO has run through the netlist stage on release 1.0's
-  final database, sign-off's drop on the placed ECO (2.94%) and the routing
-  of its changed nets (0 violations) in run 14; its repair, sign-off and own
-  checks are still to run. The netlist stage copies the
-  read multiplexer's cone whole, so cells added and nets rerouted miss the
-  ECO's goals and 640 removed cells are not yet in [frozen] except
-  (`signoff/pending`); cutting the copied cones at nets that already carry
-  the same function is the fix in hand. The picture of the placed ECO
-  with its new cells marked is not drawn yet (`scripts/layout_picture.py`
-  has no such mode).
+- Release 1.1: run 15's database failed sign-off's routing and LVS checks
+  (held wires over new cells, which the router does not check) and the port
+  buffer check; run 16 carries the fixes and was not finished at this
+  commit. Nets rerouted will exceed the ECO's goal of 2,000 in run 16
+  (2,002 nets before its second routing round), since the held nets over
+  new cells' own metal and those that the routing rounds name must be
+  routed again (`signoff/pending`).
 - In a local Verilator build with the kit's own cell models, a register
   behind a clock gate whose clear comes from a DFFASRHQN reset synchronizer
   in the same time step can take its data instead of the clear at the
