@@ -839,15 +839,15 @@ the release's synthesis maps at RVT and relies on its later repair stages,
 which the new cells skip. Leakage recovery returns those with slack.
 
 =====================  ======================================================
-cells added            1,562: 96 flops, 1,365 copied gates, 43 read-back
-                       cells, 52 taps, 6 leaf clock buffers
+cells added            1,577: 96 flops, 1,365 copied gates, 43 read-back
+                       cells, 52 taps, 21 leaf clock buffers
 cells removed, moved   none
-nets changed           1,801 by the netlist stage, 1,893 with the held nets
-                       that the probe route clears
-utilization            59.4% before, 60.2% after (15,379.0 and 15,614.6 um2)
+nets changed           1,898 by the netlist stage, 2,002 after the first
+                       routing round
+utilization            59.4% before, 60.2% after
 =====================  ======================================================
 
-These are run 15's figures, before repair after routing.
+These are run 16's figures, before repair after routing.
 
 Timing
 ~~~~~~
@@ -875,7 +875,17 @@ Placement, drop and scan
 
 No existing cell moves. New cells take free sites near their sinks and
 sources, fill is removed where they go, and every old cell stays locked
-while they are legalized. The worst drop of release 1.0 is 2.96% of the
+while they are legalized.
+
+Only the changed nets are routed, every other wire held, by the release's
+ECO routing session. A held wire must not cross a new cell's own M1 or M2
+(flops have internal M2), because the router checks neither held wires
+nor cell metal against the other, so held nets within a spacing of that
+metal or of a new pin are routed again as well. The routing then runs in
+rounds of ten passes, and the held nets that a round's violations name
+(new pins under held M2 wires that the router cannot move) are routed
+again in the next. A new load of an input port goes on the output of the
+port's buffer, so that every port still meets a buffer first. The worst drop of release 1.0 is 2.96% of the
 supply at the staging SRAMs on the east edge, 0.28 mV under the 3% limit,
 fed by the last M7 pair. The CRC logic draws about 1 mW (1.4 mA), which
 would add about 1 mV there, so it is kept west of the last M7 band, where
@@ -885,7 +895,12 @@ beside u_status_cdc.
 
 Every new flop gets a new leaf clock buffer driven from the input net of an
 existing leaf buffer of its clock gate, so that no existing register's
-clock wire changes. The new flops join the chains of their clock. The 64
+clock wire changes. The buffers are placed once the flops stand, one for
+each group of up to eight flops within 20 um (width plus height), which
+keeps the clock pins under the 60 ps slew bound on the routed wires.
+Leaves of 16 flops over 30 um, grouped before the flops were spread,
+reached 78 ps, and the release's repair then moved the flops onto existing
+leaves (run 15). The new flops join the chains of their clock. The 64
 new clk flops take the clk chains from 17,103 to 17,167 flops, which the
 chains share as 2,452 or 2,453 each after a rebalance at their seams (three
 of 2,453 and four of 2,452), and the ring_clk chain grows from 801 to 833.
