@@ -188,6 +188,20 @@ so.
      - not run for 1.1
      - 1.1 placed: 15,646.5 um2 of cells (60.3%), 2,628 cells added
 
+   * - 15
+     - release 1.1's ECO stages at 1d87139 to bb69ef7 on run 14's
+       release 1.0 database
+     - netlist stage with the read-back patch, routing in rounds, repair,
+       leakage, final database; sign-off: SIGNOFF FAIL (routing, LVS,
+       electrical, goals and record rows; 25 groups pass)
+     - +5.95 (sign-off, SS)
+     - 0
+     - +5.19 ps at FF (sign-off)
+     - not read
+     - 0 (router); sign-off's routing check: 92 shorts and 19 other
+       violations on M2
+     - 15,617.6 um2 of cells (60.2%), 1,580 cells added
+
 
 Run 06 is the first placement with the padded cells, the split tie nets and
 synthesis without inferred memories; it has no record of its own beyond these
@@ -200,4 +214,5 @@ Records: ``01-first-placement.rst``, ``02-timing-round.rst``,
 ``10-clock-slew.rst``, ``11-eco-run10.rst`` (the ECO stage on run 10's routed
 database), ``11-hold-margins.rst``, ``12-release.rst``, ``13-rebuild.rst`` (the
 release build repeated on a replaced machine), ``14-slice-crc.rst`` (release
-1.1's ECO on release 1.0's rebuilt database).
+1.1's ECO on release 1.0's rebuilt database), ``15-slice-crc.rst`` (the ECO
+routed, repaired and signed off, with its failures).
