@@ -65,7 +65,7 @@ slice_crc_session = start=$$(date +%s); $(slice_crc_env) $(3) openroad -threads 
   > $(SLICE_CRC_LOGS)/$(1).log 2>&1 || { tail -30 $(SLICE_CRC_LOGS)/$(1).log; exit 1; }; \
   echo "flow: $(1)_seconds $$(($$(date +%s) - start))"
 
-.PHONY: slice-crc-netlist slice-crc-route test-slice-crc
+.PHONY: slice-crc-netlist slice-crc-route test-slice-crc test-slice-crc-verify
 
 $(SLICE_CRC_PATCH): $(SLICE_CRC_BASE) $(SLICE_CRC_NETLIST) flow/slice_crc_diff.py flow/slice_crc_registers.txt \
     $(SLICE_CRC_HAND)
@@ -107,10 +107,13 @@ slice-crc-netlist: $(SLICE_CRC_ROUTE)/5_5_eco_patched.odb
 # violations, the held nets that they name lose their wires and the next
 # round routes them with the changed nets.
 SLICE_CRC_ROUTE_PASSES = 10
-SLICE_CRC_ROUTE_ROUNDS = 4
+SLICE_CRC_ROUTE_ROUNDS = 6
 
 # Routing rounds in folder $(1), with the stage environment $(2), after
-# its eco_hold session; none where that found no changed net
+# its eco_hold session; none where that found no changed net. A round that
+# the router calls clean is merged and checked again by the router's
+# checker (flow/slice_crc_verify.tcl), whose markers of held metal against
+# new metal clear those held nets for the next round as well.
 define slice_crc_rounds
 for round in $$(seq $(SLICE_CRC_ROUTE_ROUNDS)); do \
   [ -s $(1)/5_5_eco_regions.txt ] || break; \
@@ -120,9 +123,22 @@ for round in $$(seq $(SLICE_CRC_ROUTE_ROUNDS)); do \
     > $(1)/logs/route_$$round.log 2>&1 || { tail -30 $(1)/logs/route_$$round.log; exit 1; }; \
   echo "flow: slice_crc_route_$${round}_seconds $$(($$(date +%s) - start))"; \
   grep -h "^flow: slice_crc_route_violations" $(1)/logs/route_$$round.log; \
-  [ -s $(1)/5_5_eco_wires_1.txt ] && break; \
+  if [ -s $(1)/5_5_eco_wires_1.txt ]; then \
+    $(2) $(OPENROAD) flow/eco_merge.tcl > $(1)/logs/verify_merge_$$round.log 2>&1 \
+      || { tail -30 $(1)/logs/verify_merge_$$round.log; exit 1; }; \
+    start=$$(date +%s); \
+    $(2) SLICE_CRC_VERIFY_REPORT=$(1)/reports/slice_crc_verify_$$round.rpt \
+      openroad -threads $(SLICE_CRC_ROUTE_THREADS) -no_init -exit flow/slice_crc_verify.tcl \
+      > $(1)/logs/verify_$$round.log 2>&1 || { tail -30 $(1)/logs/verify_$$round.log; exit 1; }; \
+    echo "flow: slice_crc_verify_$${round}_seconds $$(($$(date +%s) - start))"; \
+    grep -h "^flow:" $(1)/logs/verify_$$round.log; \
+    [ -s $(1)/reports/slice_crc_verify_$$round.rpt ] || break; \
+    rm -f $(1)/5_5_eco_wires_1.txt; \
+    cp $(1)/reports/slice_crc_verify_$$round.rpt $(1)/reports/slice_crc_route_$$round.rpt; \
+  else \
+    cp $(1)/reports/5_5_eco_drc_1.rpt $(1)/reports/slice_crc_route_$$round.rpt; \
+  fi; \
   [ $$round -lt $(SLICE_CRC_ROUTE_ROUNDS) ] || { echo "slice_crc: violations left after $$round rounds"; exit 1; }; \
-  cp $(1)/reports/5_5_eco_drc_1.rpt $(1)/reports/slice_crc_route_$$round.rpt; \
   $(2) SLICE_CRC_ROUTE_REPORT=$(1)/reports/slice_crc_route_$$round.rpt \
     $(OPENROAD) flow/slice_crc_clear.tcl > $(1)/logs/clear_$$round.log 2>&1 \
     || { tail -30 $(1)/logs/clear_$$round.log; exit 1; }; \
@@ -133,7 +149,7 @@ done
 endef
 
 $(SLICE_CRC_ROUTE)/5_5_eco.odb: $(SLICE_CRC_ROUTE)/5_5_eco_patched.odb $(ECO_SCRIPTS) flow/common.tcl \
-    flow/slice_crc_route.tcl flow/slice_crc_clear.tcl
+    flow/slice_crc_route.tcl flow/slice_crc_clear.tcl flow/slice_crc_verify.tcl
 	@echo "slice_crc_route"
 	@$(call slice_crc_session,eco_hold,4,ECO_REGIONS=1)
 	@$(call slice_crc_rounds,$(SLICE_CRC_ROUTE),$(slice_crc_env))
@@ -199,3 +215,35 @@ test-slice-crc: $(SLICE_CRC_ROUTE)/5_5_eco_patched.odb
 	@grep "cells of the CRC network lie east" $(SLICE_CRC_TEST)/check_east_cell.log
 	@echo "slice_crc_check fails on a CRC cell east of the last band, as it should"
 	@rm -f $(SLICE_CRC_TEST)/checked.odb $(SLICE_CRC_TEST)/checked.def
+
+# The check of a clean round must find a held net that is given a copy of
+# a changed net's wire
+test-slice-crc-verify: $(SLICE_CRC_ROUTE)/5_5_eco.odb
+	@mkdir -p $(SLICE_CRC_TEST)
+	@printf '%s\n' \
+	  'source flow/eco_wires.tcl' \
+	  'read_db $(SLICE_CRC_ROUTE)/5_5_eco_merged.odb' \
+	  'set block [ord::get_db_block]' \
+	  'set changed [read_lines $(SLICE_CRC_ROUTE)/5_5_eco_changed.txt]' \
+	  'foreach name $$changed {' \
+	  '  set new [$$block findNet $$name]' \
+	  '  if {[$$new getWire] ne "NULL" && [llength [wire_shapes [$$new getWire]]] > 4} break' \
+	  '}' \
+	  'foreach held [$$block getNets] {' \
+	  '  if {[$$held getSigType] eq "SIGNAL" && [$$held getWire] ne "NULL" && [$$held getName] ni $$changed} break' \
+	  '}' \
+	  'set record [wire_record [$$new getWire]]' \
+	  'odb::dbWire_destroy [$$held getWire]' \
+	  'build_wire $$held $$record' \
+	  'puts "copied: [$$new getName] onto [$$held getName]"' \
+	  'write_db $(SLICE_CRC_TEST)/verify.odb' \
+	  | openroad -no_init -exit > $(SLICE_CRC_TEST)/verify_copy.log 2>&1
+	@grep "^copied:" $(SLICE_CRC_TEST)/verify_copy.log
+	@$(slice_crc_env) SLICE_CRC_VERIFY_ODB=$(SLICE_CRC_TEST)/verify.odb SLICE_CRC_VERIFY_REPORT=$(SLICE_CRC_TEST)/verify.rpt \
+	  openroad -threads $(SLICE_CRC_ROUTE_THREADS) -no_init -exit flow/slice_crc_verify.tcl \
+	  > $(SLICE_CRC_TEST)/verify.log 2>&1 || { tail -30 $(SLICE_CRC_TEST)/verify.log; exit 1; }
+	@grep "^flow: slice_crc_verify_held_markers" $(SLICE_CRC_TEST)/verify.log
+	@held=$$(sed -n 's/^copied: .* onto //p' $(SLICE_CRC_TEST)/verify_copy.log); \
+	  grep -qF "net:$$held" $(SLICE_CRC_TEST)/verify.rpt
+	@echo "slice_crc_verify reports a held net over a changed net's wire, as it should"
+	@rm -f $(SLICE_CRC_TEST)/verify.odb

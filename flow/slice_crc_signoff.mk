@@ -36,7 +36,7 @@ repair_session = $(call eco_stage_env,$(ECO_REPAIR)) openroad -threads $(2) -no_
   > $(ECO_LOGS)/repair_$(1).log 2>&1 || (tail -30 $(ECO_LOGS)/repair_$(1).log; exit 1)
 
 $(ECO_REPAIR)/5_5_eco.odb: $(ECO_REPAIR)/5_4_detail_route.odb $(ECO_REPAIR)/5_4_detail_route.spef $(ECO_SCRIPTS) \
-    flow/common.tcl $(SDC_FILES) flow/slice_crc_route.tcl flow/slice_crc_clear.tcl
+    flow/common.tcl $(SDC_FILES) flow/slice_crc_route.tcl flow/slice_crc_clear.tcl flow/slice_crc_verify.tcl
 	@echo "eco: repair round"
 	@$(call repair_session,eco,4)
 	@ECO_REGIONS=1 $(call repair_session,eco_hold,4)

@@ -202,6 +202,18 @@ so.
        violations on M2
      - 15,617.6 um2 of cells (60.2%), 1,580 cells added
 
+   * - 16
+     - release 1.1's ECO stages at 6f54f9d on run 14's release 1.0
+       database
+     - netlist stage, three routing rounds, repair round; stopped by a
+       replaced machine before the final database
+     - +5.60 (routed ECO's extraction, SS)
+     - 0
+     - -51.93 ps at FF before the repair round, +5.5 on its estimate
+     - not read
+     - 0 (router); sign-off's routing check: 6 shorts of held to new
+       nets on M2 and V2
+     - 1,577 cells added, 2,004 nets rerouted
 
 Run 06 is the first placement with the padded cells, the split tie nets and
 synthesis without inferred memories; it has no record of its own beyond these
@@ -215,4 +227,5 @@ Records: ``01-first-placement.rst``, ``02-timing-round.rst``,
 database), ``11-hold-margins.rst``, ``12-release.rst``, ``13-rebuild.rst`` (the
 release build repeated on a replaced machine), ``14-slice-crc.rst`` (release
 1.1's ECO on release 1.0's rebuilt database), ``15-slice-crc.rst`` (the ECO
-routed, repaired and signed off, with its failures).
+routed, repaired and signed off, with its failures), ``16-slice-crc.rst`` (run
+15's fixes, stopped at routing by shorts that only sign-off's check saw).
