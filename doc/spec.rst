@@ -852,15 +852,24 @@ These are run 16's figures, before repair after routing.
 Timing
 ~~~~~~
 
-Both new kinds of path are short against the 888 ps period less 27 ps of
-setup uncertainty. The data path leaves a W port register (clock to output
-about 50 ps at SS), runs through at most seven XOR levels of 25 to 35 ps
-each and the hold multiplexer into crc_q, about 350 ps in all with the
-wire from the east edge. The enable path starts at wr_wready, whose input
-delay is 355 ps, and passes an AND gate and the 32 multiplexers' selects,
-which leaves it over 450 ps. The ECO's stages treat the new paths like
-every other path, and the timing figures of the routed result are in its
-run record.
+The data path leaves a W port register, runs through the XOR trees and the
+hold multiplexer into crc_q, and must fit in the 888 ps period less 27 ps
+of setup uncertainty. The plan's figure of about 350 ps took kit delays
+with light loads, and the routed ECO on release 1.0's database showed the
+real costs at SS. A W data register with its own loads and up to five new
+XOR inputs drives about 22 fF with 350 ps of slew, for 224 ps of clock to
+output, and each of the seven RVT XOR levels took 80 to 165 ps, so the
+worst CRC path missed by 189 ps (run 14). Two changes bring it inside the
+period. A tap buffer takes the new loads of every existing net that gains
+more than one, so a W data net gains a single load, and the CRC gates
+start at LVT, where an XOR level takes 40 to 100 ps. On the placed ECO
+with estimated wires the worst CRC path then reads +47 ps (run 15), and
+the routed ECO meets setup at SS with the rest of the block (its run
+record gives the figure).
+
+The enable path starts at wr_wready, whose input delay is 355 ps, and
+passes an AND gate and the 32 multiplexers' selects, which leaves it over
+450 ps.
 
 The port registers see the change too. Each of the 128 W data nets and the
 W valid copy gains one load, and wr_wready gains the enable's load, so

@@ -88,35 +88,79 @@ proc new_cell {name} {
 }
 
 # Markers between held and new metal
+# The checker can report false markers at the edges of its tiles, so each
+# such marker is checked again in a small box of its own, whose tiles have
+# other edges, and kept only if it comes back.
+proc marker_sources {entry} {
+  return [lsort [regexp -all -inline {\S+} [lindex [regexp -inline -line {^\s*srcs:(.*)$} [join $entry \n]] 1]]]
+}
+
+proc marker_box {entry} {
+  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+      [join $entry \n] -> x1 y1 x2 y2 layer]} {
+    error "slice_crc: a marker without its box: $entry"
+  }
+  return [list $x1 $y1 $x2 $y2 $layer]
+}
+
+proc read_markers {path} {
+  set markers {}
+  set entry {}
+  foreach line [concat [read_lines $path] [list ""]] {
+    if {[regexp {^violation type: } $line] || $line eq ""} {
+      if {[llength $entry]} {
+        lappend markers $entry
+      }
+      set entry {}
+    }
+    if {$line ne ""} {
+      lappend entry $line
+    }
+  }
+  return $markers
+}
+
 set kept {}
 set other 0
-set entry {}
-foreach line [concat [read_lines $checked] [list ""]] {
-  if {[regexp {^violation type: } $line] || $line eq ""} {
-    if {[llength $entry]} {
-      set held 0
-      set new 0
-      foreach source [regexp -all -inline {\S+} [lindex [regexp -inline -line {^\s*srcs:(.*)$} [join $entry \n]] 1]] {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          if {[dict exists $changed_names $name]} {
-            set new 1
-          } elseif {[[$block findNet $name] getSigType] ni {POWER GROUND}} {
-            set held 1
-          }
-        } elseif {[regexp {^inst:(.+)$} $source -> name] && [new_cell $name]} {
-          set new 1
-        }
+set unconfirmed 0
+set recheck $flow_build/reports/slice_crc_verify_marker.rpt
+foreach entry [read_markers $checked] {
+  set held 0
+  set new 0
+  foreach source [marker_sources $entry] {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      if {[dict exists $changed_names $name]} {
+        set new 1
+      } elseif {[[$block findNet $name] getSigType] ni {POWER GROUND}} {
+        set held 1
       }
-      if {$held && $new} {
-        lappend kept {*}$entry
-      } else {
-        incr other
-      }
+    } elseif {[regexp {^inst:(.+)$} $source -> name] && [new_cell $name]} {
+      set new 1
     }
-    set entry {}
   }
-  if {$line ne ""} {
-    lappend entry $line
+  if {!($held && $new)} {
+    incr other
+    continue
+  }
+  lassign [marker_box $entry] x1 y1 x2 y2 layer
+  set small [list [expr {max([$die xMin], [dbu $x1] - [dbu 3.0])}] [expr {max([$die yMin], [dbu $y1] - [dbu 3.0])}] \
+    [expr {min([$die xMax], [dbu $x2] + [dbu 3.0])}] [expr {min([$die yMax], [dbu $y2] + [dbu 3.0])}]]
+  file delete $recheck
+  drt::check_drc -box $small -output_file $recheck
+  route_violations $recheck
+  set again 0
+  foreach repeat [read_markers $recheck] {
+    lassign [marker_box $repeat] rx1 ry1 rx2 ry2 rlayer
+    if {[lindex $repeat 0] eq [lindex $entry 0] && [marker_sources $repeat] eq [marker_sources $entry] &&
+        $rlayer eq $layer && $rx1 <= $x2 && $x1 <= $rx2 && $ry1 <= $y2 && $y1 <= $ry2} {
+      set again 1
+      break
+    }
+  }
+  if {$again} {
+    lappend kept {*}$entry
+  } else {
+    incr unconfirmed
   }
 }
 
@@ -128,3 +172,4 @@ close $report
 figure slice_crc_verify_markers $markers
 figure slice_crc_verify_held_markers [route_violations $::env(SLICE_CRC_VERIFY_REPORT)]
 figure slice_crc_verify_other_markers $other
+figure slice_crc_verify_unconfirmed_markers $unconfirmed
