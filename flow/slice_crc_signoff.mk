@@ -98,14 +98,14 @@ eco-own-checks: eco-final
 	    $(eco_make) $$check || status=1; done; exit $$status
 
 # Sign-off's drop on the placed ECO, before its routing
-eco-ir-placed: $(ECO_ROUTE)/5_5_eco_patched.odb
+eco-ir-placed: $(ECO_ROUTE)/5_5_eco_patched.odb $(ECO_SRC)/.patched
 	signoff run signoff/moonfish_lsr-slice_crc.toml --only ir -D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD) -D odb=$< \
 	  --out build/signoff/eco_ir_placed
 
 # Release 1.1 from a clean checkout: release 1.0's final database first,
 # then the ECO, sign-off and the own checks. Both run, and either failing
 # fails the target.
-eco-signoff: eco-views
+eco-signoff: eco-views $(ECO_SRC)/.patched
 	@status=0; \
 	  signoff run signoff/moonfish_lsr-slice_crc.toml -D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD) -D odb=$(ECO_BUILD)/final.odb \
 	    || status=1; \
