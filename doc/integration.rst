@@ -275,9 +275,10 @@ release 1.0's LEF stays valid. The 64 new clk scan flops and 32 new ring_clk
 flops join the chains, which become seven clk chains of 2,452 or 2,453 flops
 (chains 4 to 6 hold 2,453) and one ring_clk chain of 833. Release 1.1's
 views come from ``make eco-views`` into ``build/eco/views/``, built and read
-back by the same rules as release 1.0's. They have not been built yet:
-release 1.1's routing had not finished (runs/14-slice-crc.rst), so the
-models' differences from release 1.0's are not known.
+back by the same rules as release 1.0's. They have not been built yet: no
+routed database of release 1.1 has passed sign-off's routing check (run
+records 15 to 17), so the models' differences from release 1.0's are not
+known.
 
 
 Open items

@@ -64,6 +64,13 @@ set box [list [expr {max([$die xMin], $box_x1 - $margin)}] [expr {max([$die yMin
   [expr {min([$die xMax], $box_x2 + $margin)}] [expr {min([$die yMax], $box_y2 + $margin)}]]
 figure slice_crc_verify_box "[um [lindex $box 0]] [um [lindex $box 1]] [um [lindex $box 2]] [um [lindex $box 3]] um"
 
+# Sign-off's check reads a final database without routing guides, so the
+# merged database's guides go too. Over the whole ECO's box the checker
+# still grew past the machine's 47 GB without them (run 17).
+foreach net [$block getNets] {
+  $net clearGuides
+}
+
 set checked $flow_build/reports/slice_crc_verify_all.rpt
 file delete $checked
 drt::check_drc -box $box -output_file $checked

@@ -215,6 +215,18 @@ so.
        nets on M2 and V2
      - 1,577 cells added, 2,004 nets rerouted
 
+   * - 17
+     - release 1.0 rebuilt at 3babf73 on a replaced machine; ECO stages
+       at 3babf73 and 967dbd1
+     - netlist stage, three routing rounds; the round check ran out of
+       memory
+     - not read for 1.1
+     - not read
+     - not read for 1.1
+     - not read
+     - 0 (router, round 3)
+     - 1,577 cells added, 2,004 nets rerouted
+
 Run 06 is the first placement with the padded cells, the split tie nets and
 synthesis without inferred memories; it has no record of its own beyond these
 lines, from the CI log: global placement -15.2 ps, detailed placement +0.9 ps,
@@ -228,4 +240,5 @@ database), ``11-hold-margins.rst``, ``12-release.rst``, ``13-rebuild.rst`` (the
 release build repeated on a replaced machine), ``14-slice-crc.rst`` (release
 1.1's ECO on release 1.0's rebuilt database), ``15-slice-crc.rst`` (the ECO
 routed, repaired and signed off, with its failures), ``16-slice-crc.rst`` (run
-15's fixes, stopped at routing by shorts that only sign-off's check saw).
+15's fixes, stopped at routing by shorts that only sign-off's check saw),
+``17-slice-crc.rst`` (release 1.0 rebuilt, the ECO to its round check).

@@ -110,8 +110,14 @@ nets rerouted). No port, pin or outline changes.
 
 Release 1.1 is not signed off: no build of it has passed sign-off yet.
 Run 15's database passed timing, equivalence, frozen, goals, power and
-drop but failed routing, LVS and the port buffer check, and run 16, with
-the fixes for those, is being built.
+drop but failed routing, LVS and the port buffer check. Run 16 carried the
+fixes for those, and sign-off's routing check on its routed ECO still
+found six shorts of held nets to new wires that the router had reported
+clean. The routing rounds now end with the router's checker on the merged
+wires, whose markers clear those held nets for another round. Run 17
+rebuilt release 1.0 on a replaced machine and reached that check, which
+ran out of memory over a box of nearly the whole die (49 GB); it must run
+on smaller boxes, and the rest of release 1.1's build has not run since.
 
 ![placed ECO on release 1.0: new cells by kind, the last M7 band's west edge in magenta](runs/slice_crc_placed.png)
 
@@ -124,12 +130,17 @@ the fixes for those, is being built.
 | netlist ECO on 1.0's final database | 1,577 cells added (96 flops, 1,365 copied gates, 43 read-back patch cells, 52 taps, 21 leaf clock buffers), none removed or moved; no existing register's clock wire changed; chains 2,452 or 2,453 and 833; floorplan check passes; utilization 60.2% | run 16 |
 | sign-off's drop on the placed ECO (before routing) | 2.94% against 3% (estimate; no wires yet) | run 15, `--only ir` |
 | sign-off on run 15's final database | SIGNOFF FAIL: 25 groups pass (setup +5.95 ps, hold +5.19 ps, 119.59 mW, 2.95%, 32,291 cycles, 1,580 cells added, 1,931 nets rerouted); routing and LVS fail on held wires over new cells, electrical on ring_in_frame | run 15 |
-| run 16: routing, repair, final database, views, sign-off, own checks | in progress | |
+| sign-off's routing check on run 16's routed ECO | FAIL: 6 shorts of held to new nets on M2 and V2 | run 16, `--only routing` |
+| run 17: routing rounds with the round check | rounds 1 to 3 as run 16 (2,004 nets); the round check ran out of memory | run 17 |
+| repair, final database, views, sign-off, own checks of release 1.1 | not run | |
 
 Release 1.0 was rebuilt from committed files as run 14's start, with every
 figure of runs 12 and 13 ([runs/14-slice-crc.rst](runs/14-slice-crc.rst));
 runs 15 and 16 start from that database
-([runs/15-slice-crc.rst](runs/15-slice-crc.rst)). `make eco-signoff`
+([runs/15-slice-crc.rst](runs/15-slice-crc.rst),
+[runs/16-slice-crc.rst](runs/16-slice-crc.rst)); run 17 rebuilt it from
+committed files on a replaced machine
+([runs/17-slice-crc.rst](runs/17-slice-crc.rst)). `make eco-signoff`
 builds release 1.1 from a clean checkout (release 1.0 first, then the ECO),
 and runs its sign-off and own checks.
 
@@ -198,23 +209,25 @@ routing takes 12 threads and more than 30 GB of memory.
 
 ## Open
 
-- Release 1.1: run 15's database failed sign-off's routing and LVS checks
-  (held wires over new cells, which the router does not check) and the port
-  buffer check; run 16 carries the fixes and was not finished at this
-  commit. Nets rerouted will exceed the ECO's goal of 2,000 in run 16
-  (2,002 nets before its second routing round), since the held nets over
-  new cells' own metal and those that the routing rounds name must be
-  routed again (`signoff/pending`).
+- Release 1.1: no database of it has passed sign-off's routing check.
+  Run 15 failed it on held wires over new cells, run 16 on six shorts of
+  held nets to new wires that the router reported clean, and run 17's
+  round check, which runs the router's checker on each clean round, ran
+  out of memory before it gave a figure (runs 15 to 17). The repair round,
+  views, sign-off and own checks of release 1.1 wait on it. Nets rerouted
+  exceeds the ECO's goal of 2,000 (2,004 in runs 16 and 17 before the
+  repair round), since the held nets over new cells' own metal and those
+  that the routing rounds name must be routed again (`signoff/pending`).
 - In a local Verilator build with the kit's own cell models, a register
   behind a clock gate whose clear comes from a DFFASRHQN reset synchronizer
   in the same time step can take its data instead of the clear at the
   reset's release (u_status_cdc's copy after ring_rst_n). Sign-off's bench
   build keeps the hardware order, and in hardware it is a hold path that
   static timing covers; the verification notes give the probe.
-- CI: a clean clone of commit 758cdba passed `.ci/run` with an empty home
-  folder in 55.6 minutes, on a machine of the slower kind with release 1.0's
-  12-thread detailed routing beside it (CI at the lowest priority); the
-  20-minute aim was not met there and no idle run was made.
+- CI: a clean clone of commit 3babf73 passed `.ci/run` with an empty home
+  folder in 19.7 minutes, with release 1.0's placement and clock tree
+  stages running beside it. Later commits change only the ECO's flow
+  scripts, make rules and documents, which CI does not run.
 - Clock tree: registers reach 66.5 ps from the mean arrival at SS on run
   12's routed layout (56.8 at TT, 51.3 at FF; run 11: 65.1 at SS) against the project's own
   budget of 44.4 ps. Three attempts missed: repeaters for split leaf
