@@ -62,7 +62,9 @@ the next step.
 Sign-off's drop on the placed ECO (``make eco-ir-placed``) stopped at its
 first attempt because the patched bench was missing from a clean build
 (the drop needs the workload), and the make rules now build the patched
-copy first.
+copy first. Its second attempt passed: 2.94% (20.58 mV) against 3%, on the
+placed ECO without the new wires and with the register files'
+typical-only views, so an estimate (780 s).
 
 Not run
 -------

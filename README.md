@@ -128,7 +128,7 @@ on smaller boxes, and the rest of release 1.1's build has not run since.
 | patched model tests (zlib reference, parallel update) | 22 pass | CI |
 | patched synthesis | 94,977 cells, 13,440.4 um2 | run 14 |
 | netlist ECO on 1.0's final database | 1,577 cells added (96 flops, 1,365 copied gates, 43 read-back patch cells, 52 taps, 21 leaf clock buffers), none removed or moved; no existing register's clock wire changed; chains 2,452 or 2,453 and 833; floorplan check passes; utilization 60.2% | run 16 |
-| sign-off's drop on the placed ECO (before routing) | 2.94% against 3% (estimate; no wires yet) | run 15, `--only ir` |
+| sign-off's drop on the placed ECO (before routing) | 2.94% against 3% (estimate; no wires yet) | runs 15 and 17, `--only ir` |
 | sign-off on run 15's final database | SIGNOFF FAIL: 25 groups pass (setup +5.95 ps, hold +5.19 ps, 119.59 mW, 2.95%, 32,291 cycles, 1,580 cells added, 1,931 nets rerouted); routing and LVS fail on held wires over new cells, electrical on ring_in_frame | run 15 |
 | sign-off's routing check on run 16's routed ECO | FAIL: 6 shorts of held to new nets on M2 and V2 | run 16, `--only routing` |
 | run 17: routing rounds with the round check | rounds 1 to 3 as run 16 (2,004 nets); the round check ran out of memory | run 17 |
