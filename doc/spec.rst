@@ -91,6 +91,9 @@ modulo 2^32:
 - V = (a5 << 8) + a3 x + a4 y, with 16 fraction bits,
 - W = (a8 << 4) + a6 x + a7 y, with 24 fraction bits.
 
+The coefficients of a projective layer must keep W between -128 and +128 (its
+32-bit range) at every pixel of the pass.
+
 The coordinate generators step these terms with additions only, which gives
 exactly the values of the formulas. The constant parts (a2 << 8, a5 << 8,
 a8 << 4) are held as 32-bit values in the active set, since a kept set is
@@ -127,8 +130,8 @@ fraction bits, -2,048 to 2,047 + 63/64), obtained by floor (arithmetic shift):
 
 A value outside the 12.6 range is clamped, and the pixel is then marked
 out of range, which makes all four of its texels outside the layer. For a
-projective layer a pixel with W <= 0 is marked out of range too (this never
-happens in a served pass, see Pass service).
+projective layer a pixel with W <= 0 is marked out of range too, which never
+happens in a served pass whose coefficients keep W in range (see Pass service).
 
 Bilinear filter
 ---------------
@@ -185,14 +188,18 @@ into the slots sbase, sbase + 1 and so on (modulo 16), so group g of the pass
 is in slot (sbase + g - gbase) mod 16. The fetcher allocates the next pair as
 soon as two slots are free, across pass boundaries, and continues from the
 last pass of a slice into pass 0 of the next slice when that pass is known
-(see Prefetch).
+(see Prefetch). Whether the fetcher reads a pair that already lies wholly below
+gfree when it reaches it (see Freeing), or a pair of a pass whose last pixel
+has been issued, is not specified, since such data is never used.
 
 Fetch order and rows
 ~~~~~~~~~~~~~~~~~~~~
 
 Each pair (g, g + 1) is filled with one two-beat INCR read of 64 bytes for every
-row in the union of the two groups' row ranges, in ascending row order, at
-SRC_BASE + r x SRC_PITCH + 32g. Beat 0 belongs to group g and beat 1 to
+row from the lower of the two groups' first rows to the higher of their last
+rows, in ascending row order, at SRC_BASE + r x SRC_PITCH + 32g. Disjoint
+ranges are read with the rows between them (ranges 1,700 to 1,706 and 1,711 to
+1,717 read rows 1,700 to 1,717). Beat 0 belongs to group g and beat 1 to
 group g + 1. A beat is written into the banks only if its row lies in its own
 group's row range, so a row that only the other group needs never overwrites a
 live row of this one. A group whose row range is empty needs no read. A slot
@@ -248,8 +255,8 @@ Pass service
 A pass is served when all of these hold:
 
 1. Projective layers: W >= WMIN << 8 at the four corners (0, 0), (1919, 0),
-   (0, 7) and (1919, 7). W is affine over the pass, so it is then positive
-   everywhere in it.
+   (0, 7) and (1919, 7). W is affine over the pass and never wraps (see
+   Coordinate arithmetic), so it is then positive everywhere in it.
 2. No point saturates. A point with W <= 0 counts as saturated.
 3. u grows along both edge lines (u(1919, y) > u(0, y) for y = 0 and 7), and v
    grows down both side lines (v(x, 7) > v(x, 0) for x = 0 and 1919).
@@ -356,7 +363,8 @@ already leaves the workload set and can conflict.
 A pixel pair is issued when all its texels can be read. If the two lanes need
 different words of one bank, the pair is issued in two cycles, lane 0 first,
 and the next pair is issued aligned again, so a conflict costs one cycle.
-Texels outside the layer and read misses take no bank.
+Texels outside the layer and texels of groups outside the window take no bank,
+but a texel that misses by row takes its bank in the conflict check.
 
 Writer
 ~~~~~~
@@ -388,12 +396,18 @@ When the fetcher has issued every read of the last pass of a slice (or is idle)
 and layer 0's pending set is complete, the footprint unit evaluates pass 0 of
 the next slice from the pending set and the pending setup, and the fetcher
 fills its first groups, as far as the ring allows. If layer 0's pending set or
-the setup in the core changes afterwards, the prefetch is discarded: the reads
-in flight are received and dropped, the slots are freed and pass 0 is fetched
-again. A redo takes up to about 400 cycles (the reads in flight, 16 slots of
-about 13 rows, and the latency of the first new read), so the pose predictor
-must complete layer 0's set at least 400 cycles before slice_start for the
-texels to be resident. If layer 0's set is not complete at slice start, pass 0
+the setup in the core changes afterwards, the prefetch is discarded. Every
+COMMIT that reaches the core and every transform word for layer 0 counts as a
+change, even one that leaves the values as they were. The fetcher first issues
+the remaining reads of the pair that it has started, also when they wait for
+read credits or a slice_start comes meanwhile, and their data is dropped as
+well. Then the reads in flight are received and dropped, the slots are freed
+and pass 0 is fetched again. A redo takes up to about 400 cycles (the reads in
+flight, 16 slots of about 13 rows, and the latency of the first new read). For
+the texels to be resident, the pose predictor must complete layer 0's set at
+least 400 cycles before slice_start, and the previous slice must have ended at
+least 400 cycles before slice_start, because its last pass holds the ring
+until its last pixel. If layer 0's set is not complete at slice start, pass 0
 is evaluated and fetched after the latch.
 
 Pipeline to the first filtered pixel
