@@ -111,16 +111,21 @@ counts toward the next slice.
 Slice start
 -----------
 
-slice_start is sampled at every rising edge of clk and has no handshake. A
+slice_start is sampled at every rising edge of clk and has no handshake. Every
+rising edge that samples slice_start high counts as one slice_start. A
 slice_start while a slice runs starts nothing and sets OVERRUN in the running
-slice's status. slice_index travels with slice_start and sets the write
-address and the kept-set rule.
+slice's status, so a slice_start held high for three edges from idle starts a
+slice and adds 2 to OVERRUN_COUNT. slice_index travels with slice_start and
+sets the write address and the kept-set rule.
 
 Register ring
 -------------
 
-The ring is a daisy chain of nodes on ring_clk. A frame is three bytes on
-consecutive cycles, with ring_in_frame high on the first:
+The ring is a daisy chain of nodes on ring_clk. ring_clk must run while slices
+run, with a period of at most 3.4 us, so that each slice's status reaches the
+ring before the next slice ends (Moonfish-LSR integration notes, Clocks and
+resets). A frame is three bytes on consecutive cycles, with ring_in_frame high
+on the first:
 
 ==========  ===============================================
 byte        content
@@ -161,7 +166,9 @@ address     name          bits   reset  description
                                         an offer waits for the core
 ==========  ============  =====  =====  =================================================
 
-Unused bits of a register read as 0 and ignore writes.
+Unused bits of a register read as 0 and ignore writes. After rst_n, COMMIT
+bit 0 shows the ring's new offer of the committed setup within 8 ring_clk
+cycles after the release and keeps it until the core has taken it.
 
 Status registers
 ~~~~~~~~~~~~~~~~
@@ -193,8 +200,8 @@ address     name                 bits  description
                                        saturating
 8B..8C      WRITE_STALLS         16    cycles both lanes waited for staging,
                                        saturating
-8D          OVERRUN_COUNT        8     slice_start pulses ignored in this slice,
-                                       saturating
+8D          OVERRUN_COUNT        8     edges that sampled slice_start high while
+                                       the slice ran, saturating
 8E          STATUS_SEQ           8     snapshots since the ring's reset, modulo 256
 8F..92      SLICE_CRC            32    CRC-32 of the slice's write data beats
                                        (release 1.1 only; release 1.0 reads 0)
@@ -203,6 +210,8 @@ address     name                 bits  description
 SLICE_CYCLES counts from the edge that samples slice_start high to the edge
 that samples the last write response's handshake, so a slice whose last
 response is handshaken in cycle t after the slice_start cycle reads t.
+When pass 0 is not served, FIRST_PIXEL_CYCLES runs to lane 0's first pixel of
+that pass, which needs no texel.
 
 Slice signature
 ~~~~~~~~~~~~~~~
@@ -247,7 +256,11 @@ rst_n low                                         all valid and ready outputs lo
                                                   once; reads and writes in flight are
                                                   abandoned; no wr_slice_done for a cut
                                                   slice; transform sets, flags and
-                                                  status of the core reset
+                                                  status of the core reset; the
+                                                  snapshot of a slice whose
+                                                  wr_slice_done came less than one
+                                                  ring_clk cycle and three clk cycles
+                                                  before may be lost
 rst_n high                                        tf_ready rises and slice_start is
                                                   accepted from the fourth rising edge
                                                   of clk after the release; the ring
@@ -276,6 +289,7 @@ tf word for a layer whose pending set is complete         that layer's flags cle
 two tf words for one coefficient before slice start       the later one holds
 slice_start while a slice runs                            ignored, OVERRUN and
                                                           OVERRUN_COUNT
+slice_start at the edge of the last write response        starts the next slice
 ring write during a slice                                 goes to the shadow image;
                                                           no effect until COMMIT and
                                                           the next slice start
