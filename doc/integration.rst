@@ -116,6 +116,17 @@ relation between them. At SS the registers' clock arrives about 375 ps after
 the clk pin (sign-off's clock latency), and the port registers lie within 34 ps
 of their mean arrival.
 
+ring_clk must run while slices run, and its period must not exceed 3.4 us.
+Each slice's status snapshot crosses to the ring by a four-phase handshake,
+which must be complete before the next slice ends and writes the snapshot
+register again. Each phase takes at most four periods of the receiving clock:
+up to two until the synchronizer's first stage takes the new level, one for
+its second stage and one for the register that answers. A whole handshake
+therefore takes at most 8 ring_clk periods and 8 clk cycles. Two slice ends
+are at least 30,720 cycles apart (the filter time of a slice), which gives
+a ring_clk period of at most (30,720 - 8) x 888 ps / 8 = 3.4 us. At 10 ns
+the handshake takes under 90 ns.
+
 rst_n resets the clk domain and ring_rst_n the ring domain. Each is asserted
 asynchronously and released through a two-stage synchronizer of its own
 domain. rst_n must be the ARESETn of the NoC read port and of the display
@@ -128,7 +139,9 @@ reset alone         effect
 rst_n low           Every valid and ready output falls at once, and reads and
                     writes in flight are abandoned. A cut slice gives no
                     wr_slice_done. The core's transform sets and status reset,
-                    while the ring keeps its registers.
+                    while the ring keeps its registers. The snapshot of a
+                    slice whose wr_slice_done came less than one ring_clk
+                    cycle and three clk cycles before may be lost.
 rst_n released      slice_start and tf words are accepted from the fourth rising
                     edge of clk. The ring offers its committed setup again, so
                     the core runs on the last committed setup.
