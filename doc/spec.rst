@@ -190,7 +190,7 @@ soon as two slots are free, across pass boundaries, and continues from the
 last pass of a slice into pass 0 of the next slice when that pass is known
 (see Prefetch). Whether the fetcher reads a pair that already lies wholly below
 gfree when it reaches it (see Freeing), or a pair of a pass whose last pixel
-has been issued, is not specified, since such data is never used.
+has been issued, is free, since such data is never used.
 
 Fetch order and rows
 ~~~~~~~~~~~~~~~~~~~~
