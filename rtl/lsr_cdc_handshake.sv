@@ -1,8 +1,8 @@
 // Four-phase handshake that copies a word from the source clock domain into the destination.
 // The source raises req and holds src_data until req has fallen, and the destination copies
 // the word when it sees req with ack low, raises ack, and drops it after req falls. Each
-// reset reaches the far end through a synchronizer. With MIRROR set, the copy takes the
-// source's reset value and a destination reset brings a new offer.
+// reset reaches the far end through a synchronizer. With MIRROR set, the copy keeps its image
+// through a reset of either end alone, and the offer after that reset replaces it.
 module lsr_cdc_handshake #(
   parameter int               WIDTH = 8,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0,
@@ -128,10 +128,11 @@ module lsr_cdc_handshake #(
     end
   end
 
-  // Copy register, cleared by the reset of the domain whose image it holds
+  // Copy register. A mirror is cleared only while both ends are in reset, so that the
+  // destination runs on its last image until the source offers a new one.
   logic clear;
 
-  assign clear = MIRROR ? src_reset_sync : dst_reset;
+  assign clear = MIRROR ? src_reset_sync && dst_reset : dst_reset;
 
   logic copy_clk;
 
@@ -162,18 +163,12 @@ module lsr_cdc_handshake #(
     assign dst_empty_q = 1'b0;
   end
 
-  // The copy changes at a take, and with a mirror when the source's reset arrives.
-  logic clear_q;
-
-  always_ff @(posedge dst_clk) begin
-    clear_q <= clear;
-  end
-
+  // Out of reset the copy changes only at a take.
   always_ff @(posedge dst_clk) begin
     if (dst_reset) begin
       dst_loaded <= 1'b0;
     end else begin
-      dst_loaded <= take || (MIRROR && clear && !clear_q);
+      dst_loaded <= take;
     end
   end
 
