@@ -140,6 +140,8 @@ module lsr_fetch
   logic       pass_stale;
   logic       evaluate;
   logic       take;
+  logic       cleanup;
+  logic [1:0] cancel_serial;
 
   // A change under the prefetch drops it, unless the latch takes it this cycle.
   assign discard = (pending0_changed | setup_changed) & !latch & target_ahead;
@@ -260,7 +262,10 @@ module lsr_fetch
   assign arriving.gend = footprint_gend;
   assign arriving.sbase = {alloc_pointer, 1'b0};
 
-  // The pass dropped by a discard is always the newest one.
+  // The pass dropped by a discard is always the newest one. Its serial is given
+  // back once its pairs are freed. Pairs are freed and tagged by serial, and a
+  // run of dropped prefetches would otherwise wrap around to the serial of the
+  // pass that the lanes still hold.
   always_comb begin
     head_next = window;
     tail_next = window_tail;
@@ -293,7 +298,9 @@ module lsr_fetch
       end else begin
         window_tail <= tail_next;
       end
-      if (take) begin
+      if (cleanup) begin
+        serial_next <= cancel_serial;
+      end else if (take) begin
         serial_next <= serial_next + 1'b1;
       end
     end
@@ -316,7 +323,6 @@ module lsr_fetch
   logic [9:0]         source_pitch;
   logic [10:0]        pass_height;
   logic signed [11:0] height_max;
-  logic [1:0]         cancel_serial;
 
   assign fetch_live = fetch_present & !remove & !(pass_done & !window_tail.valid);
 
@@ -339,7 +345,6 @@ module lsr_fetch
   logic [6:0]            free_limit;
   logic                  allocate;
   logic                  pair_reads;
-  logic                  cleanup;
   logic                  fill_event;
   logic [2:0]            fill_pair;
 
