@@ -143,8 +143,10 @@ module lsr_fetch
   logic       cleanup;
   logic [1:0] cancel_serial;
 
-  // A change under the prefetch drops it, unless the latch takes it this cycle.
-  assign discard = (pending0_changed | setup_changed) & !latch & target_ahead;
+  // A change under the prefetch drops it. A layer-0 word in the latch cycle counts
+  // for the next slice and spares it, but a setup loaded then is already the
+  // active setup, so pass 0 is evaluated and fetched again.
+  assign discard = (pending0_changed & !latch | setup_changed) & target_ahead;
   assign remove = discard & target_pass != 2'd0;
 
   assign prefetch_ready = target_pass == 2'd0 & pending0_complete & fetch_idle & !cancel_pending;
@@ -926,7 +928,8 @@ module lsr_fetch
     fill_pair <= current_pair;
   end
 
-  // Geometric rejects of the slice; the prefetched pass 0 reports at its latch
+  // Geometric rejects of the slice. The prefetched pass 0 reports at its latch,
+  // unless it is discarded there and reports from its own evaluation.
   logic reject;
   logic ahead_reject;
 
@@ -938,7 +941,7 @@ module lsr_fetch
       ahead_reject <= 1'b0;
     end else begin
       if (latch) begin
-        layer_reject <= {3'd0, take & target_ahead ? reject : ahead_reject};
+        layer_reject <= {3'd0, take & target_ahead ? reject : ahead_reject & !discard};
       end else if (reject & !target_ahead) begin
         layer_reject[target_pass] <= 1'b1;
       end
