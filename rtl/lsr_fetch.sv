@@ -1,7 +1,8 @@
 // Tile fetcher. The footprint unit works out each pass ahead of the fetcher,
 // which then walks the pass's groups two at a time: it allocates the next pair
 // of window slots in ring order, gives each group its row range from the edge
-// terms, and reads the union of the two ranges with one two-beat burst a row.
+// terms, and reads every row from the lower of the two first rows to the higher
+// of the two last rows with one two-beat burst a row.
 // Beats go into the texel banks filtered by each group's own rows, a pair is
 // filled when its last read has returned, and the lanes free the slots again.
 module lsr_fetch
@@ -773,8 +774,8 @@ module lsr_fetch
   end
 
   // Reads in flight, one record a pair in request order, pushed with the
-  // pair's slot rows. The rows of a record are the union of its slots' ranges,
-  // which stay put while its reads are out.
+  // pair's slot rows. A record spans its slots' ranges from the lower first row
+  // to the higher last row, and they stay put while its reads are out.
   logic [PAIRS-1:0][2:0] record_pair;
   logic [3:0]            record_count;
   logic [2:0]            record_write;
