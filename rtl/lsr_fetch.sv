@@ -1,7 +1,8 @@
 // Tile fetcher. The footprint unit works out each pass ahead of the fetcher,
 // which then walks the pass's groups two at a time: it allocates the next pair
 // of window slots in ring order, gives each group its row range from the edge
-// terms, and reads the union of the two ranges with one two-beat burst a row.
+// terms, and reads every row from the lower of the two first rows to the higher
+// of the two last rows with one two-beat burst a row.
 // Beats go into the texel banks filtered by each group's own rows, a pair is
 // filled when its last read has returned, and the lanes free the slots again.
 module lsr_fetch
@@ -140,9 +141,13 @@ module lsr_fetch
   logic       pass_stale;
   logic       evaluate;
   logic       take;
+  logic       cleanup;
+  logic [1:0] cancel_serial;
 
-  // A change under the prefetch drops it, unless the latch takes it this cycle.
-  assign discard = (pending0_changed | setup_changed) & !latch & target_ahead;
+  // A change under the prefetch drops it. A layer-0 word in the latch cycle counts
+  // for the next slice and spares it, but a setup loaded then is already the
+  // active setup, so pass 0 is evaluated and fetched again.
+  assign discard = (pending0_changed & !latch | setup_changed) & target_ahead;
   assign remove = discard & target_pass != 2'd0;
 
   assign prefetch_ready = target_pass == 2'd0 & pending0_complete & fetch_idle & !cancel_pending;
@@ -260,7 +265,10 @@ module lsr_fetch
   assign arriving.gend = footprint_gend;
   assign arriving.sbase = {alloc_pointer, 1'b0};
 
-  // The pass dropped by a discard is always the newest one.
+  // The pass dropped by a discard is always the newest one. Its serial is given
+  // back once its pairs are freed. Pairs are freed and tagged by serial, and a
+  // run of dropped prefetches would otherwise wrap around to the serial of the
+  // pass that the lanes still hold.
   always_comb begin
     head_next = window;
     tail_next = window_tail;
@@ -293,7 +301,9 @@ module lsr_fetch
       end else begin
         window_tail <= tail_next;
       end
-      if (take) begin
+      if (cleanup) begin
+        serial_next <= cancel_serial;
+      end else if (take) begin
         serial_next <= serial_next + 1'b1;
       end
     end
@@ -316,7 +326,6 @@ module lsr_fetch
   logic [9:0]         source_pitch;
   logic [10:0]        pass_height;
   logic signed [11:0] height_max;
-  logic [1:0]         cancel_serial;
 
   assign fetch_live = fetch_present & !remove & !(pass_done & !window_tail.valid);
 
@@ -339,7 +348,6 @@ module lsr_fetch
   logic [6:0]            free_limit;
   logic                  allocate;
   logic                  pair_reads;
-  logic                  cleanup;
   logic                  fill_event;
   logic [2:0]            fill_pair;
 
@@ -766,8 +774,8 @@ module lsr_fetch
   end
 
   // Reads in flight, one record a pair in request order, pushed with the
-  // pair's slot rows. The rows of a record are the union of its slots' ranges,
-  // which stay put while its reads are out.
+  // pair's slot rows. A record spans its slots' ranges from the lower first row
+  // to the higher last row, and they stay put while its reads are out.
   logic [PAIRS-1:0][2:0] record_pair;
   logic [3:0]            record_count;
   logic [2:0]            record_write;
@@ -921,7 +929,8 @@ module lsr_fetch
     fill_pair <= current_pair;
   end
 
-  // Geometric rejects of the slice; the prefetched pass 0 reports at its latch
+  // Geometric rejects of the slice. The prefetched pass 0 reports at its latch,
+  // unless it is discarded there and reports from its own evaluation.
   logic reject;
   logic ahead_reject;
 
@@ -933,7 +942,7 @@ module lsr_fetch
       ahead_reject <= 1'b0;
     end else begin
       if (latch) begin
-        layer_reject <= {3'd0, take & target_ahead ? reject : ahead_reject};
+        layer_reject <= {3'd0, take & target_ahead ? reject : ahead_reject & !discard};
       end else if (reject & !target_ahead) begin
         layer_reject[target_pass] <= 1'b1;
       end
