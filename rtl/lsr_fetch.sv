@@ -64,7 +64,7 @@ module lsr_fetch
   localparam int READS = 64;
   localparam int CREDIT_BITS = $clog2(READS + 1);
 
-  // Pair preparation: ranges, union and address first, then the slots. Each
+  // Pair preparation: ranges, their span and address first, then the slots. Each
   // edge term steps in two cycles, and the address adds in two, the low bits
   // first.
   typedef enum logic [3:0] {
