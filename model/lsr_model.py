@@ -434,8 +434,21 @@ def plan_pass(coefficients, layer, wmin, stale):
 
 # Lanes, window and filter
 
-def free_limit(u6_top, u6_bottom):
-    return ((min(u6_top, u6_bottom) - MARGIN) >> 9) & ~1
+def free_limit(u6_line0, u6_line7):
+    """gmin of a block from lane 0 at x = 32b of line 0 and lane 1 at x = 32b - 1 of line 7."""
+    return ((min(u6_line0, u6_line7) - MARGIN) >> 9) & ~1
+
+
+def free_limits(positions, gbase):
+    """Freeing limit of each block of a pass, raised at line 0 from block 1 on."""
+    limits = [gbase]
+    for block in range(1, BLOCKS):
+        gfree = limits[-1]
+        if gfree is not None:
+            x = BLOCK_WIDTH * block
+            gfree = max(gfree, free_limit(positions[0][x][0], positions[LAST_LINE][x - 1][0]))
+        limits.append(gfree)
+    return limits
 
 
 def bilinear(t00, t10, t01, t11, fx, fy):
@@ -462,17 +475,7 @@ def render_pass(coefficients, layer, plan):
     positions = [[lane_position(coefficients, layer.affine, x, y) for x in range(EYE_WIDTH)]
                  for y in range(SLICE_LINES)]
 
-    # freeing limit per block, before line 7 and from line 7 on
-    free_early = []
-    free_late = []
-    gfree = plan.gbase
-    for block in range(BLOCKS):
-        free_early.append(gfree)
-        if gfree is not None:
-            x = BLOCK_WIDTH * block
-            gfree = max(gfree, free_limit(positions[0][x][0], positions[LAST_LINE][x][0]))
-        free_late.append(gfree)
-
+    frees = free_limits(positions, plan.gbase)
     width, height = layer.width, layer.height
     base, pitch = layer.src_base, layer.src_pitch
     misses = 0
@@ -493,7 +496,6 @@ def render_pass(coefficients, layer, plan):
 
     lines = []
     for y in range(SLICE_LINES):
-        frees = free_late if y == LAST_LINE else free_early
         line = []
         for x in range(EYE_WIDTH):
             u6, v6, outside = positions[y][x]

@@ -201,6 +201,42 @@ def test_scale_1_7_roll_10_needs_the_beat_filter():
     assert lsr.render_pass(rolled, LAYER, plan).read_misses == 0
 
 
+def corner_set(roll, tilt):
+    """Scale 1.1 at the given roll, u(0, 0) = 20, with dw/dx = tilt around w = 1 at x = 960."""
+    c, s = 1.1 * math.cos(math.radians(roll)), 1.1 * math.sin(math.radians(roll))
+    a0, a1, a2 = c + 20 * tilt, -s, 20.0
+    a3, a4, a5 = s + 900 * tilt, c, 900.0
+    a6, a8 = tilt, 1.0 - 960 * tilt
+    codes = [round(a0 * (1 << 16)), round(a1 * (1 << 16)), round(a2 * a8 * (1 << 8)),
+             round(a3 * (1 << 16)), round(a4 * (1 << 16)), round(a5 * a8 * (1 << 8)),
+             round(a6 * (1 << 24)), 0, round(a8 * (1 << 20))]
+    return lsr.Coefficients.from_words(codes)
+
+
+def test_freeing_limit_follows_the_lowest_column_still_read():
+    # u falls down a column at roll +10, so line 7 of the block before sets the
+    # limit there, and line 0 sets it at -10
+    for roll in (10, -10):
+        for tilt, layer in ((0.0, LAYER), (0.005 / 1920, lsr.LayerSetup(width=2047, height=2047))):
+            coefficients = corner_set(roll, tilt)
+            plan = lsr.plan_pass(coefficients, layer, 0x1000, False)
+            assert plan.served
+            positions = [[lsr.lane_position(coefficients, layer.affine, x, y) for x in range(lsr.EYE_WIDTH)]
+                         for y in range(lsr.SLICE_LINES)]
+            limits = lsr.free_limits(positions, plan.gbase)
+            assert limits[0] == plan.gbase
+
+            # lowest group that block b or any later block reads, within a pair of the limit
+            lowest = None
+            for block in reversed(range(1, lsr.BLOCKS)):
+                columns = range(lsr.BLOCK_WIDTH * block, lsr.BLOCK_WIDTH * (block + 1))
+                block_lowest = min(positions[y][x][0] >> 9 for y in range(lsr.SLICE_LINES) for x in columns)
+                lowest = block_lowest if lowest is None else min(lowest, block_lowest)
+                if lowest > plan.gbase + 2:
+                    assert limits[block] <= lowest <= limits[block] + 2
+            assert lsr.render_pass(coefficients, layer, plan).read_misses == 0
+
+
 def test_stale_layer_is_rejected_and_blank():
     identity = affine_set(1.0, 0.0, 0.0, 0.0, 1.0, 24.0)
     plan = lsr.plan_pass(identity, LAYER, 0x1000, True)

@@ -2,8 +2,9 @@
 // the queue, find their slots, banks and words in the address stage, and issue to
 // the texel banks once their groups are filled and their staging line is free. Each
 // lane's crossbar and its two bilinear filters, one per channel pair, turn the bank
-// words into pixels, and lane 0's position at the start of lines 0 and 7 of each
-// block sets the freeing limit.
+// words into pixels. At the first pixel of each block after the first, lane 0's
+// position there and lane 1's position at the last pixel of the block before set
+// the freeing limit.
 module lsr_lanes
   import lsr_pkg::*;
 (
@@ -95,7 +96,8 @@ module lsr_lanes
 
   // Pixel queue
   logic [7:0]           limit_low;
-  logic [9:0]           line0_low;
+  logic [9:0]           line7_low;
+  logic [9:0]           line7_high;
   logic                 arrival_valid;
   logic                 head_valid;
   logic                 head_ready;
@@ -120,8 +122,7 @@ module lsr_lanes
   logic                 head_last;
   logic                 head_first;
   logic                 line_start;
-  logic                 block_line0;
-  logic                 block_line7;
+  logic                 block_start;
 
   lsr_pixel_queue u_queue (
     .clk               (clk),
@@ -142,8 +143,9 @@ module lsr_lanes
     .slot_offset       (slot_offset),
     .slot_offset_next  (slot_offset_next),
     .limit_low         (limit_low),
-    .line0_low         (line0_low),
     .arrival_valid     (arrival_valid),
+    .line7_low         (line7_low),
+    .line7_high        (line7_high),
     .out_ready         (head_ready),
     .out_valid         (head_valid),
     .out_group         (head_group),
@@ -166,8 +168,7 @@ module lsr_lanes
     .out_last          (head_last),
     .out_first         (head_first),
     .out_line_start    (line_start),
-    .out_block_line0   (block_line0),
-    .out_block_line7   (block_line7),
+    .out_block_start   (block_start),
     .out_raise         (head_raise)
   );
 
@@ -195,20 +196,19 @@ module lsr_lanes
   end
 
   // Freeing limit in effect for the pair at the head: gbase at the start of a pass,
-  // then raised at the first pair of line 7 of each block to min(line 0, line 7) of
-  // lane 0 at x = 32b. Until the first pair of a pass moves on, the limit follows
-  // the window, so that it matches the registered copy shown. Line 0's values and
-  // the freeing group are taken while their pair waits at the head, which keeps
-  // the hand-over out of their enables.
-  logic [9:0] line0_high;
+  // then raised at the first pair of each later block b to min(line 0 of lane 0 at
+  // x = 32b, line 7 of lane 1 at x = 32b - 1). Until the first pair of a pass moves
+  // on, the limit follows the window, so that it matches the registered copy shown.
+  // The freeing group is taken while its pair waits at the head, which keeps the
+  // hand-over out of its enable.
   logic       limit_fresh;
   logic [8:0] limit_high;
   logic [7:0] block_low;
   logic [8:0] block_high;
   logic       raise;
 
-  assign block_low = $signed(line0_low) < $signed(head_low) ? line0_low[7:0] : head_low[7:0];
-  assign block_high = $signed(line0_high) < $signed(head_high) ? line0_high[8:0] : head_high[8:0];
+  assign block_low = $signed(line7_low) < $signed(head_low) ? line7_low[7:0] : head_low[7:0];
+  assign block_high = $signed(line7_high) < $signed(head_high) ? line7_high[8:0] : head_high[8:0];
   assign raise = head_valid & head_raise;
 
   always_ff @(posedge clk) begin
@@ -243,17 +243,10 @@ module lsr_lanes
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_valid & block_line0) begin
-      line0_low <= head_low;
-      line0_high <= head_high;
-    end
-  end
-
   // The raise worked out on arrival still holds when the pair reaches the head
   raise_on_arrival: assert property (@(posedge clk) disable iff (reset)
-    !(head_valid && block_line7)
-    || head_raise == ($signed(line0_low) > $signed({2'b00, limit_low}) && $signed(head_low) > $signed({2'b00, limit_low})));
+    !(head_valid && block_start)
+    || head_raise == ($signed(line7_low) > $signed({2'b00, limit_low}) && $signed(head_low) > $signed({2'b00, limit_low})));
 
   // Address stage, pair fields
   typedef struct packed {
@@ -323,9 +316,9 @@ module lsr_lanes
       .group_end          (shown_end),
       .limit_low          (limit_low),
       .limit_high         (limit_high),
-      .block_limit        (block_line7),
-      .block_low          ({head_low, line0_low}),
-      .block_high         ({head_high, line0_high}),
+      .block_limit        (block_start),
+      .block_low          ({head_low, line7_low}),
+      .block_high         ({head_high, line7_high}),
       .slot_tag           (slot_tag),
       .slot_filled        (slot_filled),
       .pair_serial        (pair.serial),

@@ -2,9 +2,10 @@
 // registered as it arrives and then worked into the form the address stage needs:
 // the groups of its footprint columns and their slots under the window shown,
 // whether its texels lie inside the layer, and lane 0's freeing value and whether
-// it raises the freeing limit. Up to QUEUE_DEPTH - 1 pairs wait in a ring buffer
-// whose entries have their own clock gates, and the oldest pair sits in the head
-// register.
+// it raises the freeing limit. Lane 1's freeing value at the last pair of line 7
+// is held here for the first pair of the next block. Up to QUEUE_DEPTH - 1 pairs
+// wait in a ring buffer whose entries have their own clock gates, and the oldest
+// pair sits in the head register.
 module lsr_pixel_queue
   import lsr_pkg::*;
 (
@@ -27,8 +28,9 @@ module lsr_pixel_queue
   input  logic [3:0]              slot_offset,
   input  logic [3:0]              slot_offset_next,
   input  logic [7:0]              limit_low,
-  input  logic [9:0]              line0_low,
   output logic                    arrival_valid,
+  output logic [9:0]              line7_low,
+  output logic [9:0]              line7_high,
   // Head
   input  logic                    out_ready,
   output logic                    out_valid,
@@ -52,8 +54,7 @@ module lsr_pixel_queue
   output logic                    out_last,
   output logic                    out_first,
   output logic                    out_line_start,
-  output logic                    out_block_line0,
-  output logic                    out_block_line7,
+  output logic                    out_block_start,
   output logic                    out_raise
 );
 
@@ -168,23 +169,40 @@ module lsr_pixel_queue
   assign arriving.block_low = 9'($signed(arrival_u6[0][17:10])) - 9'(arrival_u6[0][9:0] < 10'(MARGIN_Q6));
   assign arriving.block_high = arriving.block_low[8:3] + 6'd1;
 
-  // The first pair of line 7 raises the limit when min(line 0, line 7) lies above
-  // it. Line 0 of the block and the limit left by the block before are settled long
-  // before this pair arrives, as the queue holds only QUEUE_DEPTH pairs. The limit
-  // is even, so line 7's value (u6 >>> 10) - borrow lies above it when u6 >>> 10
-  // lies above half the limit plus the borrow.
+  // Lane 1's freeing value at x = 32b - 1 of line 7, from the last pair of the
+  // block before. It is read on arrival and at the head of the next block's first
+  // pair, which always leaves the head before the next line 7 ends.
+  logic [8:0] lane1_low;
+  logic       line7_end;
+
+  assign lane1_low = 9'($signed(arrival_u6[1][17:10])) - 9'(arrival_u6[1][9:0] < 10'(MARGIN_Q6));
+  assign line7_end = arrival_valid & arrival_step == 4'd15 & arrival_line == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (line7_end) begin
+      line7_low <= {lane1_low, 1'b0};
+      line7_high <= {lane1_low[8:3] + 6'd1, lane1_low[2:0], 1'b0};
+    end
+  end
+
+  // The first pair of every block but block 0 raises the limit when its own lane 0
+  // value and lane 1's line 7 value both lie above it. The limit left by the block
+  // before is settled long before this pair arrives, as the queue holds only
+  // QUEUE_DEPTH pairs. The limit is even, so line 0's value (u6 >>> 10) - borrow
+  // lies above it when u6 >>> 10 lies above half the limit plus the borrow.
   logic [8:0] limit_half;
   logic [8:0] limit_half_next;
-  logic [8:0] line7_half;
+  logic [8:0] line0_half;
   logic       line0_above;
   logic       line7_above;
 
   assign limit_half = {2'b00, limit_low[7:1]};
   assign limit_half_next = limit_half + 9'd1;
-  assign line7_half = arrival_u6[0][9:0] < 10'(MARGIN_Q6) ? limit_half_next : limit_half;
-  assign line0_above = $signed(line0_low) > $signed({2'b00, limit_low});
-  assign line7_above = $signed(9'($signed(arrival_u6[0][17:10]))) > $signed(line7_half);
-  assign arriving.raise = arrival_step == 4'd0 & arrival_line == 3'd7 & line0_above & line7_above;
+  assign line0_half = arrival_u6[0][9:0] < 10'(MARGIN_Q6) ? limit_half_next : limit_half;
+  assign line0_above = $signed(9'($signed(arrival_u6[0][17:10]))) > $signed(line0_half);
+  assign line7_above = $signed(line7_low) > $signed({2'b00, limit_low});
+  assign arriving.raise = arrival_step == 4'd0 & arrival_line == 3'd0 & arrival_block != 6'd0
+                        & line0_above & line7_above;
   assign arriving.slot_offset = slot_offset;
   assign arriving.pass = arrival_pass;
   assign arriving.block = arrival_block;
@@ -346,8 +364,7 @@ module lsr_pixel_queue
     out_last <= next.last;
     out_first <= next.first;
     out_line_start <= next.step == 4'd0;
-    out_block_line0 <= next.step == 4'd0 & next.line == 3'd0;
-    out_block_line7 <= next.step == 4'd0 & next.line == 3'd7;
+    out_block_start <= next.step == 4'd0 & next.line == 3'd0 & next.block != 6'd0;
     out_raise <= next.raise;
   end
 

@@ -1,8 +1,8 @@
 // Address stage of one lane. From the head of the queue it decides for each
 // footprint column whether its group is live in the window, and gives the bank
 // and word of every texel that reads a bank. The pixel's freeing limit is the
-// registered one, raised at the first pair of line 7 by the block's own value, and
-// both are compared in parallel. Each cycle it also looks up the slot tags and
+// registered one, raised at the first pair of a block by the block's own value,
+// and both are compared in parallel. Each cycle it also looks up the slot tags and
 // filled bits of the pair's groups, for the pair arriving or for the pair waiting,
 // so that the issue check starts from registered missing bits.
 module lsr_texel_address (
