@@ -201,24 +201,40 @@ counts as filled when every read of its pair has completed.
 Freeing
 ~~~~~~~
 
-A group is freed when no later pixel of its pass can read it. The lanes take
-the position of lane 0's first pixel in lines 0 and 7 of each block b
-(u6 at x = 32b) and compute
+A group is freed when no later pixel of its pass can read it. At the first
+pixel of each block b from block 1 on, the lanes take lane 0's position there
+(x = 32b, line 0) and lane 1's position at the last pixel of the block before
+(x = 32b - 1, line 7, taken by lane 1 in cycle 15 of that line) and compute
 
-    gmin(b) = ((min(u6(32b, 0), u6(32b, 7)) - 8) >>> 9) & ~1
+    gmin(b) = ((min(u6(32b, 0), u6(32b - 1, 7)) - 8) >>> 9) & ~1
 
-which is the pair-aligned group of the leftmost column that block b or any
-later block can read, with a margin of 8/64 texel. The limit gfree starts at
-gbase for each pass and only grows: from the first pixel of line 7 of block b
-on, gfree = max(gfree, gmin(b)), and every pair of the current pass below gfree
-is freed. The u6 values are the lane's own, clamped to 12.6.
-The last pixel of a pass frees every remaining slot of the pass.
+The limit gfree starts at gbase for each pass and only grows: from the first
+pixel of line 0 of block b on, gfree = max(gfree, gmin(b)), and every pair of
+the current pass below gfree is freed. Block 0 frees nothing beyond gbase. The
+u6 values are the lanes' own, clamped to 12.6. The last pixel of a pass frees
+every remaining slot of the pass.
+
+gmin(b) is the pair-aligned group of the leftmost column that block b or any
+later block can read, with a margin of 8/64 texel. Along an output line u is a
+ratio of two affine functions of x with W > 0, so it is monotonic, and in a
+served pass it grows along every line (rule 3 of Pass service). Down a column
+it is monotonic as well. Every pixel of block b and later therefore has u at least
+min(u(32b, 0), u(32b - 1, 7)), up to the error of the reciprocal, which is
+about 2/64 texel at u = 2,047 and lies within the margin. The groups below
+gmin(b) are read only by block b - 1 and earlier, which have issued by the
+time block b starts.
+
+Freeing at line 0 gives the window its lead. A pair freed at the start of
+block b is refilled for groups that block b + 2 first reads about 270 cycles
+later. At scale 1.1 and roll 10 degrees the refill is about 13 two-beat reads,
+whose last beat arrives 128 cycles of latency plus about 26 beats after the
+first request, in time for the lanes.
 
 Reads from the window
 ~~~~~~~~~~~~~~~~~~~~~
 
 For a texel (c, r) inside the layer of a served pass, with g = c >> 3 and
-gfree the freeing limit in effect for that pixel (gbase before any freeing):
+gfree the freeing limit of the pixel's block (gbase in block 0):
 
 1. g < max(gbase, gfree), g > gend or g >= gfree + 16: the texel is a read
    miss.
