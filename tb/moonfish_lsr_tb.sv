@@ -527,6 +527,7 @@ module moonfish_lsr_tb;
   int          status_index = 0;
   int          slices_waited = 0;
   logic        figures_next = 1'b0;
+  logic        figures_cycles_only = 1'b0;
   logic        figures_seen = 1'b0;
   longint      worst_slice_cycles = 0;
   longint      worst_first_pixel = 0;
@@ -653,7 +654,13 @@ module moonfish_lsr_tb;
              {status[8], status[7]}, {status[10], status[9]}, {status[12], status[11]},
              status[0], status[1], status[2]);
 
-    if (figures_next) begin
+    // A slice on kept sets has no prefetch of pass 0, so it counts toward the slice time only
+    if (figures_next && figures_cycles_only) begin
+      figures_seen = 1'b1;
+      if (done_cycles > worst_slice_cycles)
+        worst_slice_cycles = done_cycles;
+      figures_next = 1'b0;
+    end else if (figures_next) begin
       if (done_first_aw != first_pixel + 17)
         fail($sformatf("first write request %0d cycles after slice_start, FIRST_PIXEL_CYCLES %0d + 17 = %0d",
                        done_first_aw, first_pixel, first_pixel + 17));
@@ -796,6 +803,7 @@ module moonfish_lsr_tb;
         end
         8'h0c: begin
           figures_next = 1'b1;
+          figures_cycles_only = argument[0];
         end
         8'h0d: begin
           tf_at_start = 1'b1;

@@ -14,6 +14,7 @@ status.hex.
 
 import argparse
 import math
+import random
 import sys
 import time
 from dataclasses import dataclass, replace
@@ -125,6 +126,14 @@ def square_layers(affine=(False, True, False, True), size=2000):
 
 WORKLOAD_SETUP = lsr.Setup(layers=square_layers(), wr_base=0x40_0010_0000, wr_pitch=8192, wmin=0x1000)
 
+# largest layers, pitches of 8,192 to 8,448 bytes and a slice buffer line of 70 blocks
+CORNER_SETUP = lsr.Setup(
+    layers=tuple(lsr.LayerSetup(src_base=0x13_0000_0000 + layer * 0x200_0000 + layer * 0x2_1040,
+                                src_pitch=8192 + 64 * layer + 64 * (layer == 3), width=2047, height=2047,
+                                affine=bool(layer & 1))
+                 for layer in range(4)),
+    wr_base=0x42_0004_0000, wr_pitch=70 * 128, wmin=0x1000)
+
 # layers 0 and 2 share one source, 1 and 3 another, and WMIN admits w down to 1/2048
 HOMOGENEOUS_SETUP = lsr.Setup(
     layers=(lsr.LayerSetup(src_base=0x30_0000_0000, src_pitch=8192, width=2047, height=2047),
@@ -190,8 +199,8 @@ class Case:
         self._op(IDLE, cycles, cycles)
         self.model.idle(cycles)
 
-    def check_figures(self):
-        self._op(CHECK_FIGURES)
+    def check_figures(self, first_pixel=True):
+        self._op(CHECK_FIGURES, int(not first_pixel))
 
     def read_mode(self, latency, stalls=False, slverr=False, seed=0):
         self._op(READ_MODE, seed << 24 | int(slverr) << 17 | int(stalls) << 16 | latency)
@@ -268,6 +277,68 @@ def workload_poses(step):
             for layer in range(4)]
 
 
+def corner_poses(seed, sign, slice_index):
+    # Every pass at scale 1.085 to 1.1 and roll 9.5 to 10 degrees, both eyes rolled alike.
+    # The projective layers lean by at most 1% in w across the line, so that their local
+    # scale stays inside the workload set.
+    draw = random.Random(seed)
+    poses = []
+    for layer in range(4):
+        tilt = (draw.uniform(0.004, 0.01) / 1920, 0.0) if layer in (0, 2) else (0.0, 0.0)
+        poses.append(Pose(scale=draw.uniform(1.085, 1.1), roll=sign * draw.uniform(9.5, 9.95),
+                          centre=(draw.uniform(4.0, 36.0), draw.uniform(960.0, 1060.0)),
+                          anchor=(0.0, 8 * slice_index), tilt=tilt))
+    return poses
+
+
+def plain_corner_poses(slice_index):
+    return [Pose(scale=1.1, roll=9.9, centre=(20.0 + 4 * layer, 1000.0 + 10 * layer), anchor=(0.0, 8 * slice_index))
+            for layer in range(4)]
+
+
+def local_map(coefficients, affine, x, y):
+    """u, w and the Jacobian of the exact map of a latched set at one point of a pass."""
+    c = coefficients
+    u = (c.cu + c.a0 * x + c.a1 * y) / 2**16
+    v = (c.cv + c.a3 * x + c.a4 * y) / 2**16
+    if affine:
+        return u, 1.0, (c.a0 / 2**16, c.a1 / 2**16, c.a3 / 2**16, c.a4 / 2**16)
+    w = (c.cw + c.a6 * x + c.a7 * y) / 2**24
+    u, v, dw = u / w, v / w, (c.a6 / 2**24, c.a7 / 2**24)
+    return u, w, ((c.a0 / 2**16 - u * dw[0]) / w, (c.a1 / 2**16 - u * dw[1]) / w,
+                  (c.a3 / 2**16 - v * dw[0]) / w, (c.a4 / 2**16 - v * dw[1]) / w)
+
+
+def local_scale_roll(jacobian):
+    """Singular values and rotation angle (degrees) of a 2x2 map."""
+    a, b, c, d = jacobian
+    rotation, reflection = math.hypot(a + d, c - b) / 2, math.hypot(a - d, c + b) / 2
+    return rotation + reflection, abs(rotation - reflection), math.degrees(math.atan2(c - b, a + d))
+
+
+def require_corner(case, result):
+    """Local scale and roll of every pass at 15 points, from the sets that the slice latched."""
+    for number, coefficients in enumerate(result.latch.coefficients):
+        affine = result.setup.layers[number].affine
+        scales, rolls, lean = [], [], []
+        for x in (0, 480, 960, 1440, 1919):
+            for y in (0, 3.5, 7):
+                u, w, jacobian = local_map(coefficients, affine, x, y)
+                largest, smallest, roll = local_scale_roll(jacobian)
+                scales += [largest, smallest]
+                rolls.append(abs(roll))
+                lean.append(w)
+                if x == 0 and y == 0:
+                    require(abs(u) <= 40, f"corner: slice {result.index} pass {number} u(0, 0) = {u:.1f}")
+        require(0.9 <= min(scales) and max(scales) <= 1.1 + 1e-5 and max(scales) >= 1.085,
+                f"corner: slice {result.index} pass {number} local scale {min(scales):.4f} to {max(scales):.4f}")
+        require(9.4 <= min(rolls) and max(rolls) <= 10.0,
+                f"corner: slice {result.index} pass {number} local roll {min(rolls):.3f} to {max(rolls):.3f}")
+        require(max(lean) <= 1.01 * min(lean), f"corner: slice {result.index} pass {number} w varies over 1%")
+        case.notes.append(f"slice {result.index} pass {number}: local scale {min(scales):.4f} to {max(scales):.4f},"
+                          f" roll {min(rolls):.2f} to {max(rolls):.2f}, w {min(lean):.4f} to {max(lean):.4f}")
+
+
 def case_workload(case):
     first = 118
 
@@ -284,6 +355,25 @@ def case_workload(case):
         case.check_figures()
         result = case.wait_done()
         require(served(result) and result.status == 0, f"workload: {describe(result)}")
+
+    # Corner of the workload set: the next sets sent 200 cycles into the running slice,
+    # then two slices on kept sets, which have no prefetch and are held to the slice
+    # time alone.
+    corner = 160
+    draws = (corner_poses(0x24A, 1, corner), corner_poses(0x24B, -1, corner + 1), plain_corner_poses(corner + 2))
+    case.load_setup(CORNER_SETUP, changed_only=True)
+    case.tf_words(set_words(draws[0], corner))
+    case.idle(3000)
+    for step in range(5):
+        case.slice(corner + step)
+        if step < 2:
+            case.idle(200)
+            case.tf_words(set_words(draws[step + 1], corner + step + 1))
+        case.check_figures(first_pixel=step < 3)
+        result = case.wait_done()
+        require(served(result) and result.status == 0, f"workload corner: {describe(result)}")
+        require(result.latch.kept == (0xF if step >= 3 else 0), f"workload corner: {describe(result)}")
+        require_corner(case, result)
 
 
 def conflict_poses(slice_index):
