@@ -582,19 +582,25 @@ class MoonfishLsr:
         self.read_slverr = False
         self.slverr_since_slice = False
         self.write_error_next = False
+        self.ring_held = False
         self.records = []
         self.status_lines = []
         self.slices = []
 
     # ring
+    def _ring_access(self):
+        if self.ring_held:
+            raise ValueError("ring access while ring_rst_n is held low")
+        self.elapsed += 80
+
     def ring_write(self, address, data):
+        self._ring_access()
         self.ring.write(address, data)
         if address == COMMIT_ADDRESS:
             self.core_setup = Setup.from_image(self.ring.committed)
-        self.elapsed += 80
 
     def ring_read(self, address):
-        self.elapsed += 80
+        self._ring_access()
         return self.ring.read(address)
 
     def commit(self):
@@ -602,6 +608,17 @@ class MoonfishLsr:
 
     def ring_reset(self):
         self.ring.reset()
+        self.core_setup = Setup.from_image(self.ring.committed)
+
+    def ring_reset_hold(self):
+        # The core keeps its setup while the ring is held in reset, and a slice that ends
+        # then leaves no snapshot in the ring.
+        self.ring.reset()
+        self.ring_held = True
+
+    def ring_reset_release(self):
+        # The reset image is offered now and taken from the next slice start on.
+        self.ring_held = False
         self.core_setup = Setup.from_image(self.ring.committed)
 
     # transforms
@@ -644,6 +661,14 @@ class MoonfishLsr:
         self.status_lines.append(line)
         self.ring.status = {0x80: result.status, 0x81: result.layer_status, 0x82: result.latch.kept,
                             0x83: result.index, 0x8D: result.overrun_count}
+        return result
+
+    def wait_end(self):
+        """End of the running slice, with no status read back."""
+        if self.running is None:
+            raise ValueError("WAIT_END without a running slice")
+        result = self.running
+        self._finish()
         return result
 
     def idle(self, cycles):

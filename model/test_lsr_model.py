@@ -206,3 +206,28 @@ def test_stale_layer_is_rejected_and_blank():
     plan = lsr.plan_pass(identity, LAYER, 0x1000, True)
     assert not plan.served and not plan.reads
     assert not any(any(line) for line in lsr.render_pass(identity, LAYER, plan).lines)
+
+
+# Ring reset held across slices
+
+def test_held_ring_reset_keeps_the_core_setup():
+    block = lsr.MoonfishLsr()
+    setup = lsr.Setup(layers=(LAYER,) * 4, wr_base=0x64_923E_3080, wr_pitch=7680)
+    for address, data in lsr.setup_bytes(setup):
+        block.ring_write(address, data)
+    block.commit()
+    block.ring_reset_hold()
+    assert block.core_setup == setup
+    assert block.ring.read(0x41) == 0 and block.ring.read(0x48) == 0x10
+    try:
+        block.ring_read(0x41)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("ring read while ring_rst_n is held")
+
+    # a slice started in the hold runs on the committed setup and leaves no status line
+    block.slice(7)
+    assert block.wait_end().setup == setup and not block.status_lines
+    block.ring_reset_release()
+    assert block.core_setup == lsr.Setup()

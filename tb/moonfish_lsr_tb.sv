@@ -432,6 +432,8 @@ module moonfish_lsr_tb;
   endtask
 
   task automatic ring_wait(input int slot);
+    if (!ring_rst_n)
+      fail("ring frame sent while ring_rst_n is held low");
     wait (ring.returned > slot);
   endtask
 
@@ -600,6 +602,37 @@ module moonfish_lsr_tb;
     reset_shadow();
     seq_offset = slices_done;
     commit_wait(1'b1);
+  endtask
+
+  // ring_rst_n held low across slices, dropped in the middle of a frame
+  task automatic ring_hold();
+    int slot;
+    slot = ring.push(8'h00, 8'h80, next_noise_byte());
+    wait (ring.started > slot);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    check_reset_outputs(1'b0, 1'b1);
+  endtask
+
+  task automatic ring_release();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    reset_shadow();
+    seq_offset = slices_done;
+    commit_wait(1'b1);
+  endtask
+
+  // slice end while the ring cannot be read
+  task automatic wait_end();
+    while (slice_running)
+      @(negedge clk);
+    if (last_end_cut)
+      fail("WAIT_END after a slice cut by rst_n");
+    if (slices_done == slices_waited)
+      fail("WAIT_END with no finished slice");
+    slices_waited = slices_done;
+    $display("slice %0d (index %0d): %0d cycles, ended with ring_rst_n %b", slices_started, done_index,
+             done_cycles, ring_rst_n);
   endtask
 
   task automatic wait_done();
@@ -799,6 +832,21 @@ module moonfish_lsr_tb;
         8'h0b: begin
           set_deadline(50_000, "RING_RESET");
           ring_reset(argument[15:0]);
+          @(negedge clk);
+        end
+        8'h10: begin
+          set_deadline(1_000, "RING_HOLD");
+          ring_hold();
+          @(negedge clk);
+        end
+        8'h11: begin
+          set_deadline(50_000, "RING_RELEASE");
+          ring_release();
+          @(negedge clk);
+        end
+        8'h12: begin
+          set_deadline(200_000, "WAIT_END");
+          wait_end();
           @(negedge clk);
         end
         8'h0c: begin

@@ -43,6 +43,9 @@ CORE_RESET = 0x0A
 RING_RESET = 0x0B
 CHECK_FIGURES = 0x0C
 TF_AT_START = 0x0D
+RING_HOLD = 0x10
+RING_RELEASE = 0x11
+WAIT_END = 0x12
 
 # RING_READ carries the address in [15:8] and the expected byte in [7:0]; the bench
 # sends one read frame and fails if the returned byte differs.
@@ -195,6 +198,10 @@ class Case:
         self._op(WAIT_DONE, 0, STATUS_CYCLES)
         return self.model.wait_done(mask)
 
+    def wait_end(self):
+        self._op(WAIT_END)
+        return self.model.wait_end()
+
     def idle(self, cycles):
         self._op(IDLE, cycles, cycles)
         self.model.idle(cycles)
@@ -217,6 +224,14 @@ class Case:
     def ring_reset(self, cycles):
         self._op(RING_RESET, cycles, 12 * cycles + 2 * FRAME_CYCLES)
         self.model.ring_reset()
+
+    def ring_hold(self):
+        self._op(RING_HOLD, 0, 2 * FRAME_CYCLES)
+        self.model.ring_reset_hold()
+
+    def ring_release(self):
+        self._op(RING_RELEASE, 0, 2 * FRAME_CYCLES)
+        self.model.ring_reset_release()
 
     def end(self):
         self._op(END)
@@ -528,6 +543,49 @@ def case_reset_ring(case):
     case.wait_done()
     require(case.model.slices[0].status == 0 and served(case.model.slices[0]), "reset_ring: first slice")
     require(all(not any(line) for p in case.model.slices[1].passes for line in p.lines), "reset_ring: not blank")
+
+    # Held ring reset with the block idle: the slices keep the committed setup, and the
+    # reset image offered at the release is used from the next slice start.
+    held = 120
+    short = lsr.Setup(layers=tuple(lsr.LayerSetup(src_base=0x2A_0000_0000 + layer * 0x80_0040, src_pitch=8192,
+                                                  width=2047, height=300, affine=bool(layer & 1))
+                                   for layer in range(4)),
+                      wr_base=0x64_923E_3080, wr_pitch=7680, wmin=0x1000)
+    band = [replace(pose, roll=pose.roll / 3, centre=(1000.0, 150.0 - 16 * layer), anchor=(960.0, 8 * held))
+            for layer, pose in enumerate(workload_poses(2))]
+    case.load_setup(short, changed_only=True)
+    case.ring_hold()
+    case.idle(1000)
+    case.tf_words(set_words(band, held))
+    case.slice(held)
+    case.idle(15000)
+    case.ring_release()
+    case.wait_done()
+
+    # A setup committed during a slice that runs while ring_rst_n falls, and a slice
+    # started while it is held
+    case.slice(held + 1)
+    moved = replace(short, wr_base=0x1D_CBA0_0000, wr_pitch=8960,
+                    layers=tuple(replace(layer, src_base=layer.src_base + 0x1000_0000, affine=not layer.affine)
+                                 for layer in short.layers))
+    case.load_setup(moved)
+    case.idle(4000)
+    case.ring_hold()
+    case.wait_end()
+    case.idle(2000)
+    case.slice(held + 2)
+    case.idle(12000)
+    case.ring_release()
+    case.wait_done()
+    case.slice(held + 3)
+    case.wait_done()
+
+    first_held, blank, second_held, reset = case.model.slices[3:]
+    require(first_held.setup == short and served(first_held) and first_held.status == 0, "reset_ring: held slice")
+    require(any(first_held.passes[number].plan.reads for number in range(4)), "reset_ring: held slice reads nothing")
+    require(blank.setup == lsr.Setup() and second_held.setup == moved and reset.setup == lsr.Setup(),
+            "reset_ring: setups around the held resets")
+    require(second_held.latch.kept == 0xF and served(second_held), f"reset_ring: {describe(second_held)}")
 
 
 UNUSED_ADDRESSES = (0x0C, 0x0F, 0x1D, 0x2E, 0x3F, 0x49, 0x4E, 0x50, 0x7F, 0x8F, 0xC3, 0xFF)
