@@ -849,6 +849,13 @@ module moonfish_lsr_tb;
           wait_end();
           @(negedge clk);
         end
+        8'h13: begin
+          set_deadline(100_000, "WAIT_BURSTS");
+          while (slice_running && slice_bursts < int'(argument[15:0]))
+            @(negedge clk);
+          if (!slice_running)
+            fail($sformatf("slice ended before its write burst %0d", argument[15:0]));
+        end
         8'h0c: begin
           figures_next = 1'b1;
           figures_cycles_only = argument[0];

@@ -46,6 +46,7 @@ TF_AT_START = 0x0D
 RING_HOLD = 0x10
 RING_RELEASE = 0x11
 WAIT_END = 0x12
+WAIT_BURSTS = 0x13
 
 # RING_READ carries the address in [15:8] and the expected byte in [7:0]; the bench
 # sends one read frame and fails if the returned byte differs.
@@ -201,6 +202,11 @@ class Case:
     def wait_end(self):
         self._op(WAIT_END)
         return self.model.wait_end()
+
+    def wait_bursts(self, count):
+        require(self.model.running is not None and count < 4 * lsr.BLOCKS * lsr.SLICE_LINES,
+                "WAIT_BURSTS needs a running slice")
+        self._op(WAIT_BURSTS, count)
 
     def idle(self, cycles):
         self._op(IDLE, cycles, cycles)
@@ -682,12 +688,56 @@ def case_tf_protocol(case):
     case.slice(first + 11)
     case.wait_done()
 
-    s0, s1, s2, s3 = case.model.slices
+    # Prefetches of pass 0 made and dropped while the lanes stay in pass 3, which fetches
+    # nothing or little: four complete sets of layer 0 in a row, each dropped by the first
+    # word of the next, then a further word or a COMMIT that drops the last one.
+    prefetched = 40
+    layer0_sets = [[transform_words(0, replace(workload_poses(step)[0], roll=roll), index) for step, roll in
+                    enumerate((-7, 5, 9, -2))] for index in range(prefetched + 1, prefetched + 5)]
+    gaps = ((700, 1100, 400), (300, 1200, 500), (900, 300, 600), (1200, 800, 300))
+    narrow = replace(WORKLOAD_SETUP, layers=WORKLOAD_SETUP.layers[:3]
+                     + (replace(WORKLOAD_SETUP.layers[3], width=40, src_pitch=256),))
+
+    case.tf_words(set_words(b, prefetched)[:27])
+    case.slice(prefetched)
+    for step in range(4):
+        if step == 2:
+            # narrow layer 3 and its set, committed in pass 3 below
+            for address, data in lsr.setup_bytes(narrow):
+                if case.model.ring.shadow[address] != data:
+                    case.ring_write(address, data)
+            case.tf_words(transform_words(3, replace(c[3], centre=(10.0, 1000.0), anchor=(0.0, 8 * (prefetched + 3))),
+                                            prefetched + 3))
+        case.wait_bursts(3 * lsr.BLOCKS * lsr.SLICE_LINES + 1)
+        for number, words in enumerate(layer0_sets[step]):
+            if number:
+                case.idle(gaps[step][number - 1])
+            case.tf_words(words)
+        if step == 1:
+            case.idle(400)
+            case.tf_words([transform_words(0, a[0], prefetched + 2)[2]])
+        if step == 2:
+            case.idle(400)
+            case.commit()
+        case.wait_done()
+        case.slice(prefetched + step + 1)
+    case.wait_done()
+
+    s0, s1, s2, s3 = case.model.slices[:4]
     require(s0.status == lsr.OVERRUN and s0.overrun_count == 2, "tf_protocol: overruns")
     require(s1.latch.loaded == 1 and s1.latch.kept == 0b1110 and s1.status == lsr.TF_TORN, "tf_protocol: slice 1")
     require(s1.setup == moved, "tf_protocol: new setup not used")
     require(s2.latch.stale == 1 and s2.latch.loaded == 0b1110 and s2.status == 0, "tf_protocol: slice 2")
     require(s3.latch.stale == 1 and s3.latch.kept == 0b1110 and s3.layer_status == 0x10, "tf_protocol: slice 3")
+    p0, p1, p2, p3, p4 = case.model.slices[4:]
+    require(p0.latch.stale == 0b1000 and p1.latch.loaded == 1 and p1.latch.stale == 0b1000, "tf_protocol: prefetches")
+    require(p2.latch.kept == 0b0111 and p2.status == lsr.TF_TORN and p3.latch.loaded == 0b1001, "tf_protocol: drops")
+    require(p3.setup == narrow and served(p3) and p3.passes[3].plan.gend == 5 and p4.latch.loaded == 1,
+            f"tf_protocol: narrow layer 3, {describe(p3)}")
+    for result, words in ((p1, layer0_sets[0][-1]), (p3, layer0_sets[2][-1]), (p4, layer0_sets[3][-1])):
+        require(result.latch.coefficients[0] == lsr.Coefficients.from_words([word & 0xFFFFFF for word in words])
+                and served(result) if result is not p1 else result.passes[0].plan.served,
+                f"tf_protocol: slice {result.index} not on the last set of layer 0")
 
 
 def case_homogeneous(case):
