@@ -81,7 +81,8 @@
       "+case=reset_ring",
       "+case=ring",
       "+case=tf_protocol",
-      "+case=homogeneous"
+      "+case=homogeneous",
+      "+case=setup_race"
     ]
   },
   "spec": "doc/spec.rst",

@@ -527,6 +527,7 @@ class SliceResult:
     status: int = 0
     layer_status: int = 0
     overrun_count: int = 0
+    earlier: "SliceResult" = None
 
     @property
     def reads(self):
@@ -563,6 +564,7 @@ def run_slice(slice_index, number, latch, setup):
 RECORD_BURST = 0x01
 RECORD_END = 0x02
 RECORD_CUT = 0x03
+RECORD_CHOICE = 0x04
 
 # Elapsed cycles after which a running slice may already have finished
 SLICE_SURE_RUNNING = 20_000
@@ -640,6 +642,19 @@ class MoonfishLsr:
             self.transforms.word(self.at_start_word)
             self.at_start_word = None
 
+    def slice_either(self, slice_index, earlier_setup):
+        """A slice whose start meets the arrival of a committed setup in the core.
+
+        It runs wholly on the setup before (earlier_setup) or wholly on the one just
+        committed, and the records hold both.
+        """
+        if self.running is not None or self.at_start_word is not None:
+            raise ValueError("a slice on either setup starts from idle, with no word at slice start")
+        self._start(slice_index)
+        result = self.running
+        result.earlier = run_slice(slice_index, result.number, result.latch, earlier_setup)
+        result.earlier.status |= result.status & (READ_ERROR | WRITE_ERROR)
+
     def slice_now(self, slice_index):
         if self.running is None:
             if self.at_start_word is not None:
@@ -656,9 +671,11 @@ class MoonfishLsr:
             raise ValueError("WAIT_DONE without a running slice")
         result = self.running
         self._finish()
-        line = (result.status | result.layer_status << 8 | result.latch.kept << 16
-                | result.index << 24 | result.overrun_count << 32 | mask << 120)
-        self.status_lines.append(line)
+        for choice in (result.earlier, result):
+            if choice is not None:
+                self.status_lines.append(choice.status | choice.layer_status << 8 | choice.latch.kept << 16
+                                         | choice.index << 24 | choice.overrun_count << 32 | mask << 120
+                                         | int(choice is result.earlier) << 119)
         self.ring.status = {0x80: result.status, 0x81: result.layer_status, 0x82: result.latch.kept,
                             0x83: result.index, 0x8D: result.overrun_count}
         return result
@@ -679,6 +696,8 @@ class MoonfishLsr:
         if self.running is not None:
             if self.elapsed > SLICE_SURE_RUNNING:
                 raise ValueError("the slice may have finished before the reset")
+            if self.running.earlier is not None:
+                raise ValueError("a slice on either setup cannot be cut")
             self.records.append((RECORD_CUT, 0, 0))
             self._emit(self.running)
             self.running = None
@@ -726,6 +745,12 @@ class MoonfishLsr:
         return READ_ERROR if self.read_slverr else 0
 
     def _emit(self, result):
+        if result.earlier is not None:
+            self.records.append((RECORD_CHOICE, 0, len(result.earlier.bursts) + 1))
+            self._emit_one(result.earlier)
+        self._emit_one(result)
+
+    def _emit_one(self, result):
         for address, digest in result.bursts:
             self.records.append((RECORD_BURST, address, digest))
         self.records.append((RECORD_END, 0, result.number))

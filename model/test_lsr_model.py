@@ -231,3 +231,22 @@ def test_held_ring_reset_keeps_the_core_setup():
     assert block.wait_end().setup == setup and not block.status_lines
     block.ring_reset_release()
     assert block.core_setup == lsr.Setup()
+
+
+# Slice start that meets a committed setup
+
+def test_slice_on_either_setup_keeps_both_records():
+    block = lsr.MoonfishLsr()
+    earlier = lsr.Setup(layers=(LAYER,) * 4, wr_base=0x1000, wr_pitch=8192)
+    committed = lsr.Setup(layers=(LAYER,) * 4, wr_base=0x8000, wr_pitch=8192, wmin=0x2000)
+    for setup in (earlier, committed):
+        for address, data in lsr.setup_bytes(setup):
+            block.ring_write(address, data)
+        block.commit()
+    block.slice_either(3, earlier)
+    block.wait_done()
+    choice, first, second = block.records[0], block.records[1], block.records[1 + 1921]
+    assert choice == (lsr.RECORD_CHOICE, 0, 1921)
+    assert first[1] == lsr.write_address(earlier, 3, 0, 0, 0) and second[1] == lsr.write_address(committed, 3, 0, 0, 0)
+    assert block.records[1921][0] == block.records[-1][0] == lsr.RECORD_END and len(block.records) == 1 + 2 * 1921
+    assert [line >> 119 & 1 for line in block.status_lines] == [1, 0]

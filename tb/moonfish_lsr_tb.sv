@@ -4,7 +4,7 @@
 module moonfish_lsr_tb;
 
   localparam int CommandDepth = 4096;
-  localparam int ExpectDepth = 32768;
+  localparam int ExpectDepth = 65536;
   localparam int StatusDepth = 256;
   localparam longint OverallLimit = 1_000_000;
   localparam logic [7:0] Missing = 8'hee;
@@ -241,6 +241,15 @@ module moonfish_lsr_tb;
   int     slice_overruns = 0;
   int     done_overruns = 0;
 
+  // A slice that may run on either of two setups has both lists of records in expect.hex,
+  // and each burst must match the same one throughout.
+  logic   slice_choice = 1'b0;
+  int     choice_next [2];
+  int     choice_end = 0;
+  logic [1:0] choice_open = 2'b00;
+  logic [1:0] choice_match;
+  logic [1:0] done_choice = 2'b00;
+
   longint done_cycles = 0;
   longint done_first_aw = -1;
   logic [7:0] done_index = 8'd0;
@@ -268,6 +277,8 @@ module moonfish_lsr_tb;
       if (!outputs_quiet())
         fail("a valid or ready output is high while rst_n is low");
       if (slice_running) begin
+        if (slice_choice)
+          fail($sformatf("slice %0d on either of two setups was cut by rst_n", slices_started));
         if (!slice_cut_marked)
           fail($sformatf("slice %0d was cut by rst_n but expect.hex does not mark it", slices_started));
         while (expected[expect_index][127:120] == 8'h01)
@@ -298,7 +309,28 @@ module moonfish_lsr_tb;
         fail("X on a valid or ready output after reset");
 
       // burst against the expected list
-      if (burst_valid) begin
+      if (burst_valid && slice_choice) begin
+        if (!slice_running)
+          fail($sformatf("write burst at %h outside a slice", burst_address));
+        for (int i = 0; i < 2; i++) begin
+          choice_match[i] = expected[choice_next[i]][127:120] == 8'h01
+                            && expected[choice_next[i]][119:80] == burst_address
+                            && expected[choice_next[i]][63:0] == burst_hash;
+        end
+        if ((choice_open & choice_match) == 2'b00 && choice_match != 2'b00)
+          fail($sformatf("burst at %h hash %h is the %s setup's, the slice's earlier bursts the other's (slice %0d burst %0d)",
+                         burst_address, burst_hash, choice_match[0] ? "earlier" : "committed", slices_started,
+                         slice_bursts));
+        else if ((choice_open & choice_match) == 2'b00)
+          fail($sformatf("burst at %h hash %h matches neither setup: %h %h or %h %h (slice %0d burst %0d)",
+                         burst_address, burst_hash, expected[choice_next[0]][119:80],
+                         expected[choice_next[0]][63:0], expected[choice_next[1]][119:80],
+                         expected[choice_next[1]][63:0], slices_started, slice_bursts));
+        choice_open = choice_open & choice_match;
+        choice_next[0] = choice_next[0] + 1;
+        choice_next[1] = choice_next[1] + 1;
+        slice_bursts = slice_bursts + 1;
+      end else if (burst_valid) begin
         if (!slice_running)
           fail($sformatf("write burst at %h outside a slice", burst_address));
         if (expected[expect_index][127:120] != 8'h01)
@@ -337,10 +369,24 @@ module moonfish_lsr_tb;
           fail("wr_slice_done not in the cycle after a write response");
         if (write_pending != 0)
           fail("wr_slice_done with write bursts still open");
-        if (expected[expect_index][127:120] != 8'h02)
-          fail($sformatf("slice %0d ended after %0d bursts, expect.hex line %0d has type %h",
-                         slices_started, slice_bursts, expect_index, expected[expect_index][127:120]));
-        expect_index = expect_index + 1;
+        if (slice_choice) begin
+          for (int i = 0; i < 2; i++) begin
+            if (expected[choice_next[i]][127:120] != 8'h02)
+              choice_open[i] = 1'b0;
+          end
+          if (choice_open == 2'b00)
+            fail($sformatf("slice %0d ended after %0d bursts, which neither setup gives", slices_started,
+                           slice_bursts));
+          done_choice = choice_open;
+          expect_index = choice_end;
+          slice_choice = 1'b0;
+        end else begin
+          if (expected[expect_index][127:120] != 8'h02)
+            fail($sformatf("slice %0d ended after %0d bursts, expect.hex line %0d has type %h",
+                           slices_started, slice_bursts, expect_index, expected[expect_index][127:120]));
+          expect_index = expect_index + 1;
+          done_choice = 2'b00;
+        end
         done_cycles = last_response_edge - slice_start_edge;
         done_first_aw = first_aw_seen ? first_aw_edge - slice_start_edge : -1;
         done_index = slice_running_index;
@@ -368,6 +414,13 @@ module moonfish_lsr_tb;
           slice_cut_marked = expected[expect_index][127:120] == 8'h03;
           if (slice_cut_marked)
             expect_index = expect_index + 1;
+          slice_choice = expected[expect_index][127:120] == 8'h04;
+          if (slice_choice) begin
+            choice_next[0] = expect_index + 1;
+            choice_next[1] = expect_index + 1 + int'(expected[expect_index][15:0]);
+            choice_end = expect_index + 1 + 2 * int'(expected[expect_index][15:0]);
+            choice_open = 2'b11;
+          end
           if (write_error_want && write_error_generation != write_error_used) begin
             write_error_active <= 1'b1;
             write_error_used = write_error_generation;
@@ -635,6 +688,49 @@ module moonfish_lsr_tb;
              done_cycles, ring_rst_n);
   endtask
 
+  function automatic logic status_match(input logic [127:0] line);
+    for (int field = 0; field < 5; field++) begin
+      logic [7:0] address;
+      address = field == 4 ? 8'h0d : 8'(field);
+      if (line[120 + field] && status[address[3:0]] !== line[8*field +: 8])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // COMMIT whose data byte the node takes at ring edge E, and slice_start sampled at the
+  // offset-th clk edge after E. The frame starts at a ring edge whose phase after the last
+  // clk edge lies in the given eighth of the clk period, so that a sweep of offsets covers
+  // the edge at which the crossing loads the committed image at that phase.
+  realtime last_clk_rise = 0.0;
+
+  always @(posedge clk)
+    last_clk_rise = $realtime;
+
+  task automatic race_commit(input logic [7:0] index, input int offset, input int phase);
+    int slot;
+    realtime lag;
+
+    if (slice_running)
+      fail("COMMIT race with a slice running");
+    ring_wait(ring.issued - 1);
+    forever begin
+      @(negedge ring_clk);
+      lag = $realtime + 5.0 - last_clk_rise;
+      while (lag >= period_ns)
+        lag = lag - period_ns;
+      if (int'($floor(8.0 * lag / period_ns)) == phase)
+        break;
+    end
+    slot = ring.push(8'h80, 8'h4f, 8'h01);
+    wait (ring.started > slot);
+    repeat (3) @(posedge ring_clk);
+    repeat (offset - 1) @(posedge clk);
+    @(negedge clk);
+    pulse_slice(index, 1'b0);
+    commit_wait(1'b0);
+  endtask
+
   task automatic wait_done();
     logic [7:0] mask;
     longint slice_cycles;
@@ -652,17 +748,32 @@ module moonfish_lsr_tb;
 
     if (status_lines[status_index][127:125] != 3'd0)
       fail($sformatf("status.hex has no line %0d", status_index));
-    mask = status_lines[status_index][127:120];
-    for (int field = 0; field < 5; field++) begin
-      logic [7:0] address;
-      logic [7:0] want;
-      address = field == 4 ? 8'h0d : 8'(field);
-      want = status_lines[status_index][8*field +: 8];
-      if (mask[field] && status[address[3:0]] !== want)
-        fail($sformatf("status register %h reads %h, expected %h (status line %0d, slice index %0d)",
-                       8'h80 + address, status[address[3:0]], want, status_index, done_index));
+    if (status_lines[status_index][119]) begin
+      // either setup's status, whichever the bursts matched
+      if (!(done_choice[0] && status_match(status_lines[status_index])
+            || done_choice[1] && status_match(status_lines[status_index + 1])))
+        fail($sformatf("status %h %h %h %h matches neither setup's whose bursts the slice wrote (status lines %0d and %0d)",
+                       status[0], status[1], status[2], status[3], status_index, status_index + 1));
+      if (done_choice == 2'b11)
+        $display("slice %0d (index %0d) on either setup", slices_started, done_index);
+      else if (done_choice[0])
+        $display("slice %0d (index %0d) on the earlier setup", slices_started, done_index);
+      else
+        $display("slice %0d (index %0d) on the committed setup", slices_started, done_index);
+      status_index = status_index + 2;
+    end else begin
+      mask = status_lines[status_index][127:120];
+      for (int field = 0; field < 5; field++) begin
+        logic [7:0] address;
+        logic [7:0] want;
+        address = field == 4 ? 8'h0d : 8'(field);
+        want = status_lines[status_index][8*field +: 8];
+        if (mask[field] && status[address[3:0]] !== want)
+          fail($sformatf("status register %h reads %h, expected %h (status line %0d, slice index %0d)",
+                         8'h80 + address, status[address[3:0]], want, status_index, done_index));
+      end
+      status_index = status_index + 1;
     end
-    status_index = status_index + 1;
 
     slice_cycles = longint'({status[5], status[4]});
     first_pixel = longint'(status[6]);
@@ -855,6 +966,11 @@ module moonfish_lsr_tb;
             @(negedge clk);
           if (!slice_running)
             fail($sformatf("slice ended before its write burst %0d", argument[15:0]));
+        end
+        8'h14: begin
+          set_deadline(50_000, "RACE_COMMIT");
+          race_commit(argument[7:0], int'(argument[15:8]), int'(argument[18:16]));
+          @(negedge clk);
         end
         8'h0c: begin
           figures_next = 1'b1;

@@ -47,6 +47,7 @@ RING_HOLD = 0x10
 RING_RELEASE = 0x11
 WAIT_END = 0x12
 WAIT_BURSTS = 0x13
+RACE_COMMIT = 0x14
 
 # RING_READ carries the address in [15:8] and the expected byte in [7:0]; the bench
 # sends one read frame and fails if the returned byte differs.
@@ -176,6 +177,15 @@ class Case:
             if not changed_only or self.model.ring.shadow[address] != data:
                 self.ring_write(address, data)
         self.commit()
+
+    def race_commit(self, index, offset, phase):
+        """COMMIT, and slice_start at the offset-th clk edge after the ring edge that takes
+        the frame's data byte, the frame starting at the given eighth of the clk phase."""
+        require(1 <= offset < 256 and 0 <= phase < 8, "race offset or phase out of range")
+        earlier = self.model.core_setup
+        self._op(RACE_COMMIT, phase << 16 | offset << 8 | index, SLICE_CYCLES + 4 * FRAME_CYCLES)
+        self.model.commit()
+        self.model.slice_either(index, earlier)
 
     def tf_words(self, words):
         for word in words:
@@ -774,6 +784,56 @@ def case_homogeneous(case):
     require(32 << 24 <= last.latch.coefficients[0].cw < 64 << 24, "homogeneous: W of layer 0 not in [32, 64)")
 
 
+def race_images():
+    earlier = replace(WORKLOAD_SETUP, wr_base=0x44_0000_0000, wr_pitch=7680)
+    moved = replace(earlier.layers[0], src_base=0x15_6780_0040, src_pitch=7296, width=1800, height=1900, affine=True)
+    return (earlier, replace(earlier, layers=(moved,) + earlier.layers[1:], wr_base=0x44_0123_4500))
+
+
+def case_setup_race(case):
+    # A COMMIT whose image reaches the core at the edge that samples slice_start. The
+    # bench cannot see that edge, so slice_start is swept over the clk edges after the
+    # ring edge that takes the COMMIT frame's data byte, at a fixed ring phase, one offset
+    # a slice. The slice must run wholly on the earlier image or wholly on the committed
+    # one, so expect.hex holds both bursts lists and status.hex both status lines: every
+    # burst must match the same list, and the status the line of that list. Pass 0 of
+    # each slice is prefetched on the earlier image while the block is idle, and every
+    # slice commits the other image of the pair. Offsets 25 and 26 at phases 3 and 7
+    # met the load edge when these cases were made, so those offsets go both ways.
+    first = 50
+    sweeps = ((3, (23, 24, 25, 25, 26, 27, 28)), (7, (24, 25, 26, 26, 27, 28, 29)))
+    images = race_images()
+
+    # w = 0.1 on the projective layers, so that WMIN 1/16 serves them and 1/8 rejects them
+    near = replace(images[0], wmin=0x1000)
+    pairs = (images, (near, replace(near, wmin=0x2000)))
+
+    case.read_mode(32)
+    case.write_mode()
+    index = first
+    for form, (phase, offsets) in enumerate(sweeps):
+        case.load_setup(pairs[form][0], changed_only=form > 0)
+        for step, offset in enumerate(offsets):
+            poses = workload_poses(index % 4)
+            factor = 0.1 if form else 1.0
+            case.tf_words([word for layer, pose in enumerate(poses)
+                           for word in layer_words(layer, pose_codes(pose, index, factor if layer % 2 == 0 else 1.0))])
+            case.idle(600)
+            target = pairs[form][(step + 1) % 2]
+            for address, data in lsr.setup_bytes(target):
+                if case.model.ring.shadow[address] != data:
+                    case.ring_write(address, data)
+            case.race_commit(index, offset, phase)
+            result = case.wait_done()
+            require(result.setup == target and result.earlier.setup == pairs[form][step % 2], "setup_race: images")
+            if form:
+                rejects = {result.layer_status & 0x5, result.earlier.layer_status & 0x5}
+                require(rejects == {0, 0x5}, f"setup_race: WMIN pair {describe(result)}")
+            else:
+                require(served(result) and served(result.earlier), f"setup_race: {describe(result)}")
+            index += 1
+
+
 CASES = {
     "workload": case_workload,
     "conflicts": case_conflicts,
@@ -784,6 +844,7 @@ CASES = {
     "ring": case_ring,
     "tf_protocol": case_tf_protocol,
     "homogeneous": case_homogeneous,
+    "setup_race": case_setup_race,
 }
 
 
