@@ -133,10 +133,9 @@ WORKLOAD_SETUP = lsr.Setup(layers=square_layers(), wr_base=0x40_0010_0000, wr_pi
 
 # largest layers, pitches of 8,192 to 8,448 bytes and a slice buffer line of 70 blocks
 CORNER_SETUP = lsr.Setup(
-    layers=tuple(lsr.LayerSetup(src_base=0x13_0000_0000 + layer * 0x200_0000 + layer * 0x2_1040,
-                                src_pitch=8192 + 64 * layer + 64 * (layer == 3), width=2047, height=2047,
-                                affine=bool(layer & 1))
-                 for layer in range(4)),
+    layers=tuple(lsr.LayerSetup(src_base=0x13_0000_0000 + layer * 0x200_0000 + layer * 0x2_1040, src_pitch=pitch,
+                                width=2047, height=2047, affine=bool(layer & 1))
+                 for layer, pitch in enumerate((8192, 8256, 8320, 8448))),
     wr_base=0x42_0004_0000, wr_pitch=70 * 128, wmin=0x1000)
 
 # layers 0 and 2 share one source, 1 and 3 another, and WMIN admits w down to 1/2048
@@ -349,6 +348,7 @@ def local_scale_roll(jacobian):
 
 def require_corner(case, result):
     """Local scale and roll of every pass at 15 points, from the sets that the slice latched."""
+    extremes = []
     for number, coefficients in enumerate(result.latch.coefficients):
         affine = result.setup.layers[number].affine
         scales, rolls, lean = [], [], []
@@ -366,8 +366,10 @@ def require_corner(case, result):
         require(9.4 <= min(rolls) and max(rolls) <= 10.0,
                 f"corner: slice {result.index} pass {number} local roll {min(rolls):.3f} to {max(rolls):.3f}")
         require(max(lean) <= 1.01 * min(lean), f"corner: slice {result.index} pass {number} w varies over 1%")
-        case.notes.append(f"slice {result.index} pass {number}: local scale {min(scales):.4f} to {max(scales):.4f},"
-                          f" roll {min(rolls):.2f} to {max(rolls):.2f}, w {min(lean):.4f} to {max(lean):.4f}")
+        extremes.append((min(scales), max(scales), min(rolls), max(rolls)))
+    case.notes.append(f"slice {result.index}: local scale {min(e[0] for e in extremes):.4f} to"
+                      f" {max(e[1] for e in extremes):.4f}, roll {min(e[2] for e in extremes):.2f} to"
+                      f" {max(e[3] for e in extremes):.2f} degrees")
 
 
 def case_workload(case):
@@ -745,8 +747,8 @@ def case_tf_protocol(case):
     require(p3.setup == narrow and served(p3) and p3.passes[3].plan.gend == 5 and p4.latch.loaded == 1,
             f"tf_protocol: narrow layer 3, {describe(p3)}")
     for result, words in ((p1, layer0_sets[0][-1]), (p3, layer0_sets[2][-1]), (p4, layer0_sets[3][-1])):
-        require(result.latch.coefficients[0] == lsr.Coefficients.from_words([word & 0xFFFFFF for word in words])
-                and served(result) if result is not p1 else result.passes[0].plan.served,
+        last = lsr.Coefficients.from_words([word & 0xFFFFFF for word in words])
+        require(result.latch.coefficients[0] == last and result.passes[0].plan.served,
                 f"tf_protocol: slice {result.index} not on the last set of layer 0")
 
 
@@ -798,8 +800,8 @@ def case_setup_race(case):
     # one, so expect.hex holds both bursts lists and status.hex both status lines: every
     # burst must match the same list, and the status the line of that list. Pass 0 of
     # each slice is prefetched on the earlier image while the block is idle, and every
-    # slice commits the other image of the pair. Offsets 25 and 26 at phases 3 and 7
-    # met the load edge when these cases were made, so those offsets go both ways.
+    # slice commits the other image of the pair. The crossing loads the image 25 edges
+    # after that ring edge at phase 3 and 26 at phase 7, so those offsets run both ways.
     first = 50
     sweeps = ((3, (23, 24, 25, 25, 26, 27, 28)), (7, (24, 25, 26, 26, 27, 28, 29)))
     images = race_images()
