@@ -14,6 +14,7 @@ status.hex.
 
 import argparse
 import math
+import random
 import sys
 import time
 from dataclasses import dataclass, replace
@@ -42,6 +43,11 @@ CORE_RESET = 0x0A
 RING_RESET = 0x0B
 CHECK_FIGURES = 0x0C
 TF_AT_START = 0x0D
+RING_HOLD = 0x10
+RING_RELEASE = 0x11
+WAIT_END = 0x12
+WAIT_BURSTS = 0x13
+RACE_COMMIT = 0x14
 
 # RING_READ carries the address in [15:8] and the expected byte in [7:0]; the bench
 # sends one read frame and fails if the returned byte differs.
@@ -125,6 +131,13 @@ def square_layers(affine=(False, True, False, True), size=2000):
 
 WORKLOAD_SETUP = lsr.Setup(layers=square_layers(), wr_base=0x40_0010_0000, wr_pitch=8192, wmin=0x1000)
 
+# largest layers, pitches of 8,192 to 8,448 bytes and a slice buffer line of 70 blocks
+CORNER_SETUP = lsr.Setup(
+    layers=tuple(lsr.LayerSetup(src_base=0x13_0000_0000 + layer * 0x200_0000 + layer * 0x2_1040, src_pitch=pitch,
+                                width=2047, height=2047, affine=bool(layer & 1))
+                 for layer, pitch in enumerate((8192, 8256, 8320, 8448))),
+    wr_base=0x42_0004_0000, wr_pitch=70 * 128, wmin=0x1000)
+
 # layers 0 and 2 share one source, 1 and 3 another, and WMIN admits w down to 1/2048
 HOMOGENEOUS_SETUP = lsr.Setup(
     layers=(lsr.LayerSetup(src_base=0x30_0000_0000, src_pitch=8192, width=2047, height=2047),
@@ -164,6 +177,15 @@ class Case:
                 self.ring_write(address, data)
         self.commit()
 
+    def race_commit(self, index, offset, phase):
+        """COMMIT, and slice_start at the offset-th clk edge after the ring edge that takes
+        the frame's data byte, the frame starting at the given eighth of the clk phase."""
+        require(1 <= offset < 256 and 0 <= phase < 8, "race offset or phase out of range")
+        earlier = self.model.core_setup
+        self._op(RACE_COMMIT, phase << 16 | offset << 8 | index, SLICE_CYCLES + 4 * FRAME_CYCLES)
+        self.model.commit()
+        self.model.slice_either(index, earlier)
+
     def tf_words(self, words):
         for word in words:
             self._op(TF_WORD, word, 1)
@@ -186,12 +208,21 @@ class Case:
         self._op(WAIT_DONE, 0, STATUS_CYCLES)
         return self.model.wait_done(mask)
 
+    def wait_end(self):
+        self._op(WAIT_END)
+        return self.model.wait_end()
+
+    def wait_bursts(self, count):
+        require(self.model.running is not None and count < 4 * lsr.BLOCKS * lsr.SLICE_LINES,
+                "WAIT_BURSTS needs a running slice")
+        self._op(WAIT_BURSTS, count)
+
     def idle(self, cycles):
         self._op(IDLE, cycles, cycles)
         self.model.idle(cycles)
 
-    def check_figures(self):
-        self._op(CHECK_FIGURES)
+    def check_figures(self, first_pixel=True):
+        self._op(CHECK_FIGURES, int(not first_pixel))
 
     def read_mode(self, latency, stalls=False, slverr=False, seed=0):
         self._op(READ_MODE, seed << 24 | int(slverr) << 17 | int(stalls) << 16 | latency)
@@ -208,6 +239,14 @@ class Case:
     def ring_reset(self, cycles):
         self._op(RING_RESET, cycles, 12 * cycles + 2 * FRAME_CYCLES)
         self.model.ring_reset()
+
+    def ring_hold(self):
+        self._op(RING_HOLD, 0, 2 * FRAME_CYCLES)
+        self.model.ring_reset_hold()
+
+    def ring_release(self):
+        self._op(RING_RELEASE, 0, 2 * FRAME_CYCLES)
+        self.model.ring_reset_release()
 
     def end(self):
         self._op(END)
@@ -268,6 +307,71 @@ def workload_poses(step):
             for layer in range(4)]
 
 
+def corner_poses(seed, sign, slice_index):
+    # Every pass at scale 1.085 to 1.1 and roll 9.5 to 10 degrees, both eyes rolled alike.
+    # The projective layers lean by at most 1% in w across the line, so that their local
+    # scale stays inside the workload set.
+    draw = random.Random(seed)
+    poses = []
+    for layer in range(4):
+        tilt = (draw.uniform(0.004, 0.01) / 1920, 0.0) if layer in (0, 2) else (0.0, 0.0)
+        poses.append(Pose(scale=draw.uniform(1.085, 1.1), roll=sign * draw.uniform(9.5, 9.95),
+                          centre=(draw.uniform(4.0, 36.0), draw.uniform(960.0, 1060.0)),
+                          anchor=(0.0, 8 * slice_index), tilt=tilt))
+    return poses
+
+
+def plain_corner_poses(slice_index):
+    return [Pose(scale=1.1, roll=9.9, centre=(20.0 + 4 * layer, 1000.0 + 10 * layer), anchor=(0.0, 8 * slice_index))
+            for layer in range(4)]
+
+
+def local_map(coefficients, affine, x, y):
+    """u, w and the Jacobian of the exact map of a latched set at one point of a pass."""
+    c = coefficients
+    u = (c.cu + c.a0 * x + c.a1 * y) / 2**16
+    v = (c.cv + c.a3 * x + c.a4 * y) / 2**16
+    if affine:
+        return u, 1.0, (c.a0 / 2**16, c.a1 / 2**16, c.a3 / 2**16, c.a4 / 2**16)
+    w = (c.cw + c.a6 * x + c.a7 * y) / 2**24
+    u, v, dw = u / w, v / w, (c.a6 / 2**24, c.a7 / 2**24)
+    return u, w, ((c.a0 / 2**16 - u * dw[0]) / w, (c.a1 / 2**16 - u * dw[1]) / w,
+                  (c.a3 / 2**16 - v * dw[0]) / w, (c.a4 / 2**16 - v * dw[1]) / w)
+
+
+def local_scale_roll(jacobian):
+    """Singular values and rotation angle (degrees) of a 2x2 map."""
+    a, b, c, d = jacobian
+    rotation, reflection = math.hypot(a + d, c - b) / 2, math.hypot(a - d, c + b) / 2
+    return rotation + reflection, abs(rotation - reflection), math.degrees(math.atan2(c - b, a + d))
+
+
+def require_corner(case, result):
+    """Local scale and roll of every pass at 15 points, from the sets that the slice latched."""
+    extremes = []
+    for number, coefficients in enumerate(result.latch.coefficients):
+        affine = result.setup.layers[number].affine
+        scales, rolls, lean = [], [], []
+        for x in (0, 480, 960, 1440, 1919):
+            for y in (0, 3.5, 7):
+                u, w, jacobian = local_map(coefficients, affine, x, y)
+                largest, smallest, roll = local_scale_roll(jacobian)
+                scales += [largest, smallest]
+                rolls.append(abs(roll))
+                lean.append(w)
+                if x == 0 and y == 0:
+                    require(abs(u) <= 40, f"corner: slice {result.index} pass {number} u(0, 0) = {u:.1f}")
+        require(0.9 <= min(scales) and max(scales) <= 1.1 + 1e-5 and max(scales) >= 1.085,
+                f"corner: slice {result.index} pass {number} local scale {min(scales):.4f} to {max(scales):.4f}")
+        require(9.4 <= min(rolls) and max(rolls) <= 10.0,
+                f"corner: slice {result.index} pass {number} local roll {min(rolls):.3f} to {max(rolls):.3f}")
+        require(max(lean) <= 1.01 * min(lean), f"corner: slice {result.index} pass {number} w varies over 1%")
+        extremes.append((min(scales), max(scales), min(rolls), max(rolls)))
+    case.notes.append(f"slice {result.index}: local scale {min(e[0] for e in extremes):.4f} to"
+                      f" {max(e[1] for e in extremes):.4f}, roll {min(e[2] for e in extremes):.2f} to"
+                      f" {max(e[3] for e in extremes):.2f} degrees")
+
+
 def case_workload(case):
     first = 118
 
@@ -284,6 +388,25 @@ def case_workload(case):
         case.check_figures()
         result = case.wait_done()
         require(served(result) and result.status == 0, f"workload: {describe(result)}")
+
+    # Corner of the workload set: the next sets sent 200 cycles into the running slice,
+    # then two slices on kept sets, which have no prefetch and are held to the slice
+    # time alone.
+    corner = 160
+    draws = (corner_poses(0x24A, 1, corner), corner_poses(0x24B, -1, corner + 1), plain_corner_poses(corner + 2))
+    case.load_setup(CORNER_SETUP, changed_only=True)
+    case.tf_words(set_words(draws[0], corner))
+    case.idle(3000)
+    for step in range(5):
+        case.slice(corner + step)
+        if step < 2:
+            case.idle(200)
+            case.tf_words(set_words(draws[step + 1], corner + step + 1))
+        case.check_figures(first_pixel=step < 3)
+        result = case.wait_done()
+        require(served(result) and result.status == 0, f"workload corner: {describe(result)}")
+        require(result.latch.kept == (0xF if step >= 3 else 0), f"workload corner: {describe(result)}")
+        require_corner(case, result)
 
 
 def conflict_poses(slice_index):
@@ -439,6 +562,49 @@ def case_reset_ring(case):
     require(case.model.slices[0].status == 0 and served(case.model.slices[0]), "reset_ring: first slice")
     require(all(not any(line) for p in case.model.slices[1].passes for line in p.lines), "reset_ring: not blank")
 
+    # Held ring reset with the block idle: the slices keep the committed setup, and the
+    # reset image offered at the release is used from the next slice start.
+    held = 120
+    short = lsr.Setup(layers=tuple(lsr.LayerSetup(src_base=0x2A_0000_0000 + layer * 0x80_0040, src_pitch=8192,
+                                                  width=2047, height=300, affine=bool(layer & 1))
+                                   for layer in range(4)),
+                      wr_base=0x64_923E_3080, wr_pitch=7680, wmin=0x1000)
+    band = [replace(pose, roll=pose.roll / 3, centre=(1000.0, 150.0 - 16 * layer), anchor=(960.0, 8 * held))
+            for layer, pose in enumerate(workload_poses(2))]
+    case.load_setup(short, changed_only=True)
+    case.ring_hold()
+    case.idle(1000)
+    case.tf_words(set_words(band, held))
+    case.slice(held)
+    case.idle(15000)
+    case.ring_release()
+    case.wait_done()
+
+    # A setup committed during a slice that runs while ring_rst_n falls, and a slice
+    # started while it is held
+    case.slice(held + 1)
+    moved = replace(short, wr_base=0x1D_CBA0_0000, wr_pitch=8960,
+                    layers=tuple(replace(layer, src_base=layer.src_base + 0x1000_0000, affine=not layer.affine)
+                                 for layer in short.layers))
+    case.load_setup(moved)
+    case.idle(4000)
+    case.ring_hold()
+    case.wait_end()
+    case.idle(2000)
+    case.slice(held + 2)
+    case.idle(12000)
+    case.ring_release()
+    case.wait_done()
+    case.slice(held + 3)
+    case.wait_done()
+
+    first_held, blank, second_held, reset = case.model.slices[3:]
+    require(first_held.setup == short and served(first_held) and first_held.status == 0, "reset_ring: held slice")
+    require(any(first_held.passes[number].plan.reads for number in range(4)), "reset_ring: held slice reads nothing")
+    require(blank.setup == lsr.Setup() and second_held.setup == moved and reset.setup == lsr.Setup(),
+            "reset_ring: setups around the held resets")
+    require(second_held.latch.kept == 0xF and served(second_held), f"reset_ring: {describe(second_held)}")
+
 
 UNUSED_ADDRESSES = (0x0C, 0x0F, 0x1D, 0x2E, 0x3F, 0x49, 0x4E, 0x50, 0x7F, 0x8F, 0xC3, 0xFF)
 
@@ -534,12 +700,56 @@ def case_tf_protocol(case):
     case.slice(first + 11)
     case.wait_done()
 
-    s0, s1, s2, s3 = case.model.slices
+    # Prefetches of pass 0 made and dropped while the lanes stay in pass 3, which fetches
+    # nothing or little: four complete sets of layer 0 in a row, each dropped by the first
+    # word of the next, then a further word or a COMMIT that drops the last one.
+    prefetched = 40
+    layer0_sets = [[transform_words(0, replace(workload_poses(step)[0], roll=roll), index) for step, roll in
+                    enumerate((-7, 5, 9, -2))] for index in range(prefetched + 1, prefetched + 5)]
+    gaps = ((700, 1100, 400), (300, 1200, 500), (900, 300, 600), (1200, 800, 300))
+    narrow = replace(WORKLOAD_SETUP, layers=WORKLOAD_SETUP.layers[:3]
+                     + (replace(WORKLOAD_SETUP.layers[3], width=40, src_pitch=256),))
+
+    case.tf_words(set_words(b, prefetched)[:27])
+    case.slice(prefetched)
+    for step in range(4):
+        if step == 2:
+            # narrow layer 3 and its set, committed in pass 3 below
+            for address, data in lsr.setup_bytes(narrow):
+                if case.model.ring.shadow[address] != data:
+                    case.ring_write(address, data)
+            case.tf_words(transform_words(3, replace(c[3], centre=(10.0, 1000.0), anchor=(0.0, 8 * (prefetched + 3))),
+                                            prefetched + 3))
+        case.wait_bursts(3 * lsr.BLOCKS * lsr.SLICE_LINES + 1)
+        for number, words in enumerate(layer0_sets[step]):
+            if number:
+                case.idle(gaps[step][number - 1])
+            case.tf_words(words)
+        if step == 1:
+            case.idle(400)
+            case.tf_words([transform_words(0, a[0], prefetched + 2)[2]])
+        if step == 2:
+            case.idle(400)
+            case.commit()
+        case.wait_done()
+        case.slice(prefetched + step + 1)
+    case.wait_done()
+
+    s0, s1, s2, s3 = case.model.slices[:4]
     require(s0.status == lsr.OVERRUN and s0.overrun_count == 2, "tf_protocol: overruns")
     require(s1.latch.loaded == 1 and s1.latch.kept == 0b1110 and s1.status == lsr.TF_TORN, "tf_protocol: slice 1")
     require(s1.setup == moved, "tf_protocol: new setup not used")
     require(s2.latch.stale == 1 and s2.latch.loaded == 0b1110 and s2.status == 0, "tf_protocol: slice 2")
     require(s3.latch.stale == 1 and s3.latch.kept == 0b1110 and s3.layer_status == 0x10, "tf_protocol: slice 3")
+    p0, p1, p2, p3, p4 = case.model.slices[4:]
+    require(p0.latch.stale == 0b1000 and p1.latch.loaded == 1 and p1.latch.stale == 0b1000, "tf_protocol: prefetches")
+    require(p2.latch.kept == 0b0111 and p2.status == lsr.TF_TORN and p3.latch.loaded == 0b1001, "tf_protocol: drops")
+    require(p3.setup == narrow and served(p3) and p3.passes[3].plan.gend == 5 and p4.latch.loaded == 1,
+            f"tf_protocol: narrow layer 3, {describe(p3)}")
+    for result, words in ((p1, layer0_sets[0][-1]), (p3, layer0_sets[2][-1]), (p4, layer0_sets[3][-1])):
+        last = lsr.Coefficients.from_words([word & 0xFFFFFF for word in words])
+        require(result.latch.coefficients[0] == last and result.passes[0].plan.served,
+                f"tf_protocol: slice {result.index} not on the last set of layer 0")
 
 
 def case_homogeneous(case):
@@ -576,6 +786,56 @@ def case_homogeneous(case):
     require(32 << 24 <= last.latch.coefficients[0].cw < 64 << 24, "homogeneous: W of layer 0 not in [32, 64)")
 
 
+def race_images():
+    earlier = replace(WORKLOAD_SETUP, wr_base=0x44_0000_0000, wr_pitch=7680)
+    moved = replace(earlier.layers[0], src_base=0x15_6780_0040, src_pitch=7296, width=1800, height=1900, affine=True)
+    return (earlier, replace(earlier, layers=(moved,) + earlier.layers[1:], wr_base=0x44_0123_4500))
+
+
+def case_setup_race(case):
+    # A COMMIT whose image reaches the core at the edge that samples slice_start. The
+    # bench cannot see that edge, so slice_start is swept over the clk edges after the
+    # ring edge that takes the COMMIT frame's data byte, at a fixed ring phase, one offset
+    # a slice. The slice must run wholly on the earlier image or wholly on the committed
+    # one, so expect.hex holds both bursts lists and status.hex both status lines: every
+    # burst must match the same list, and the status the line of that list. Pass 0 of
+    # each slice is prefetched on the earlier image while the block is idle, and every
+    # slice commits the other image of the pair. The crossing loads the image 25 edges
+    # after that ring edge at phase 3 and 26 at phase 7, so those offsets run both ways.
+    first = 50
+    sweeps = ((3, (23, 24, 25, 25, 26, 27, 28)), (7, (24, 25, 26, 26, 27, 28, 29)))
+    images = race_images()
+
+    # w = 0.1 on the projective layers, so that WMIN 1/16 serves them and 1/8 rejects them
+    near = replace(images[0], wmin=0x1000)
+    pairs = (images, (near, replace(near, wmin=0x2000)))
+
+    case.read_mode(32)
+    case.write_mode()
+    index = first
+    for form, (phase, offsets) in enumerate(sweeps):
+        case.load_setup(pairs[form][0], changed_only=form > 0)
+        for step, offset in enumerate(offsets):
+            poses = workload_poses(index % 4)
+            factor = 0.1 if form else 1.0
+            case.tf_words([word for layer, pose in enumerate(poses)
+                           for word in layer_words(layer, pose_codes(pose, index, factor if layer % 2 == 0 else 1.0))])
+            case.idle(600)
+            target = pairs[form][(step + 1) % 2]
+            for address, data in lsr.setup_bytes(target):
+                if case.model.ring.shadow[address] != data:
+                    case.ring_write(address, data)
+            case.race_commit(index, offset, phase)
+            result = case.wait_done()
+            require(result.setup == target and result.earlier.setup == pairs[form][step % 2], "setup_race: images")
+            if form:
+                rejects = {result.layer_status & 0x5, result.earlier.layer_status & 0x5}
+                require(rejects == {0, 0x5}, f"setup_race: WMIN pair {describe(result)}")
+            else:
+                require(served(result) and served(result.earlier), f"setup_race: {describe(result)}")
+            index += 1
+
+
 CASES = {
     "workload": case_workload,
     "conflicts": case_conflicts,
@@ -586,6 +846,7 @@ CASES = {
     "ring": case_ring,
     "tf_protocol": case_tf_protocol,
     "homogeneous": case_homogeneous,
+    "setup_race": case_setup_race,
 }
 
 
