@@ -52,11 +52,14 @@ column group, and the pass crosses 1,920 x 1.1 / 8 = 264 groups, so 264 x 13 x 2
 bursts' overfetch. At 0.46 beats a cycle, 128 beats in flight cover a read
 latency of 128 cycles without a stall.
 
-The workload run serves every read after 128 cycles. Its four slices take
-31,210 to 32,291 cycles, and fetch stalls account for 433 to 1,510 of them, so
-the latency is not hidden in full. A slot pair freed at line 7 of a block is
-needed again about 155 cycles later, two blocks on, and at 128 cycles its reads
-return 10 to 30 cycles too late. The stalls still fit the 1,780-cycle margin.
+The workload run serves every read after 128 cycles. Its four slices that mix
+scales of 0.9 to 1.1 take 30,781 to 30,788 cycles, and three at the corner of
+the set (every pass at scale 1.085 to 1.1 and roll 9.5 to 10 degrees), with the
+next sets sent ahead, 30,777 to 30,793, with at most 16 fetch stalls a slice.
+The two corner slices on kept sets take 31,166 and 31,190 cycles, because a
+kept set is not prefetched and pass 0 is fetched after the latch (about 200
+fetch stalls, first pixel at 255 cycles). The worst slice leaves 1,310 of the
+1,780 cycles of margin.
 
 Coordinate arithmetic
 ---------------------
