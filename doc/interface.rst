@@ -267,7 +267,9 @@ rst_n high                                        tf_ready rises and slice_start
                                                   offers its committed setup again
 ring_rst_n low                                    ring_out and ring_out_frame low; ring
                                                   registers reset; the core keeps
-                                                  running on its current setup
+                                                  running on its current setup; the
+                                                  snapshot of a slice that ends while
+                                                  ring_rst_n is low is dropped
 ring_rst_n high                                   ring frames are accepted from the
                                                   fourth rising edge of ring_clk after
                                                   the release; the ring offers its
@@ -299,6 +301,12 @@ COMMIT while an earlier offer waits                       the newer committed im
 COMMIT during a slice                                     the core copies it during the
                                                           slice and uses it from the
                                                           next slice start
+COMMIT whose image reaches the core at the edge that     the slice runs wholly on the
+samples slice_start                                       earlier image or wholly on
+                                                          the new one (either is
+                                                          allowed); on the new one,
+                                                          pass 0 is evaluated and
+                                                          fetched again
 fetch write and filter read of one bank word              never happens: a slot is read
                                                           only once filled and written
                                                           only before
