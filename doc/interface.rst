@@ -301,7 +301,7 @@ COMMIT while an earlier offer waits                       the newer committed im
 COMMIT during a slice                                     the core copies it during the
                                                           slice and uses it from the
                                                           next slice start
-COMMIT whose image reaches the core at the edge that     the slice runs wholly on the
+COMMIT whose image reaches the core at the edge that      the slice runs wholly on the
 samples slice_start                                       earlier image or wholly on
                                                           the new one (either is
                                                           allowed); on the new one,
