@@ -11,8 +11,11 @@ cycle. The runs are:
 run (plusargs)            what it covers
 ========================  ==========================================================
 ``+case=workload``        four consecutive slices of the workload set with the
-                          transforms sent well ahead (prefetch resident), read
-                          latency 128 without AXI stalls, figures on every slice
+                          transforms sent well ahead (prefetch resident), then five
+                          at the corner of the set on the largest layers, three
+                          with the next sets sent during the slice before and two
+                          on kept sets, read latency 128 without AXI stalls,
+                          figures on every slice
 ``+case=conflicts``       strong perspective and scales and rolls outside the
                           workload set that split pixel pairs on bank conflicts
 ``+case=edges``           layers smaller than the pass, passes rejected by the ring
@@ -25,20 +28,25 @@ run (plusargs)            what it covers
                           slice_start in the first allowed cycle, stale layers after
                           the reset
 ``+case=reset_ring``      ring_rst_n during a slice and in the middle of a frame, a
-                          slice on the reset setup, then a new setup
+                          slice on the reset setup, then a new setup, and
+                          ring_rst_n held low across slices in two forms
 ``+case=ring``            every setup register and some unused addresses written and
                           read back, a commit during a slice, writes to status
                           registers ignored
 ``+case=tf_protocol``     two overruns, a rewritten coefficient, an ignored index,
                           flags cleared by a newer pose, a torn set, a word in the
                           slice_start cycle, a prefetch redone after a setup change,
-                          a stale layer
+                          a stale layer, and four prefetches of layer 0 in a row
+                          during pass 3
 ``+case=homogeneous``     eight slices on sets kept from the first, with two pairs
                           of layers that share a source and carry one pose scaled
                           by a power of two: a view at w = 1 and at w = 1/1024
                           with WMIN lowered to admit it, and a floor at a grazing
                           angle at w and 8 w, whose W grows from 7.5 to 35 through
                           the kept advances
+``+case=setup_race``      a COMMIT whose image reaches the core at the clk edge
+                          that samples slice_start, accepted on either image as a
+                          whole
 ========================  ==========================================================
 
 Scaling all nine coefficients by 2^k leaves every source position unchanged to
@@ -50,9 +58,47 @@ by only 16 bits, so their low bits decide the 1/64 step of some pixels. The
 floor's passes are rejected by the ring rule in the first three slices, and in
 the last slice its W of 35 sets bit 29 of the W term in a served pass.
 
-Every run also receives ``+period_ns=0.888``, the clk period. The nine runs
-together simulate in about 18 s, of which ``homogeneous`` takes 4 s and
-``workload`` about 2.5 s.
+The corner slices of ``workload`` (indices 160 to 164) put every pass at a local
+scale of 1.085 to 1.1 and a roll of 9.5 to 10 degrees, with u(0, 0) within 40
+texels of column 0 and the projective layers leaning by at most 1% in w across
+the line. The generator checks the scale and roll of the exact map at 15 points
+of every pass. The layers are 2,047 texels square with pitches of 8,192 to 8,448
+bytes. The sets of slices 161 and 162 are sent 200 cycles into the slice before,
+and slices 163 and 164 run on kept sets.
+
+The held resets of ``reset_ring`` check that the core keeps its setup while
+ring_rst_n is low and takes the reset image from the first slice start after
+the release. In the first form a setup is committed while idle, the ring is
+held in reset, and slice 120 starts 1,000 cycles later on that setup, with the
+release 15,000 cycles into it. Slice 121 then runs on the reset image. In the
+second form a setup committed during slice 121 is followed by the hold, so slice
+121 ends while ring_rst_n is low and leaves no snapshot. Slice 122 starts in the
+hold on the committed setup and is read after the release, and slice 123 runs
+on the reset image.
+
+In slices 40 to 43 of ``tf_protocol`` the bench waits for the first burst of
+pass 3 and then sends four complete sets of layer 0, 300 to 1,200 cycles
+apart, so that each set drops the prefetch of the one before. Pass 3
+fetches nothing (a stale layer 3) or little (a layer 3 of 40 texels at a pitch
+of 256 bytes). The next slice must run on the last set. Two variants drop the
+fourth prefetch in pass 3 as well, one with a further layer-0 word and one with
+a COMMIT.
+
+The bench cannot see the edge at which the setup crossing loads a committed
+image, so ``setup_race`` sweeps slice_start over the clk edges after the ring
+edge that takes the COMMIT frame's data byte, one offset a slice. The frame
+starts at a ring edge in a fixed eighth of the clk period, phase 3 for offsets
+23 to 28 and phase 7 for offsets 24 to 29. The image reaches the core at offset
+25 at phase 3 and 26 at phase 7, so these offsets run twice, once in each
+direction between the two images. One pair of images differs in layer 0's
+source, pitch, size and AFFINE and in WR_BASE, and the other in WMIN alone
+(1/16 and 1/8) with the projective layers at w = 0.1, which one image serves
+and the other rejects. Pass 0 of every slice is prefetched on the earlier image while
+the block is idle, so a slice on the committed image must evaluate and fetch
+pass 0 again.
+
+Every run also receives ``+period_ns=0.888``, the clk period. The ten runs
+together simulate about 1.74 ms (see Run time).
 
 Figures
 ~~~~~~~
@@ -60,10 +106,10 @@ Figures
 A CHECK_FIGURES command marks the next slice that is waited for. For such a
 slice the bench reads FIRST_PIXEL_CYCLES (N) over the ring and requires the first
 wr_awvalid of the slice to be sampled exactly N + 17 edges after the edge that
-sampled slice_start. It also requires SLICE_CYCLES to equal its own count, taken
-from the edge that samples slice_start to the edge that samples the last write
-response. After the last command the bench prints the largest values of the
-marked slices, once each:
+sampled slice_start. A slice on kept sets has no prefetch of pass 0, so its
+CHECK_FIGURES sets bit 0, which marks the slice for its slice time alone. Its
+first pixel is then neither checked nor counted. After the last command the
+bench prints the largest values of the marked slices, once each:
 
 ===============================  ===========================================  ===========================
 line                             value                                        runs
@@ -74,9 +120,11 @@ line                             value                                        ru
                                  the ring                                     slice
 ===============================  ===========================================  ===========================
 
-For every slice waited for, the bench also prints one line with its cycles,
-first-pixel count, first write request and the three stall counters, which are
-not compared with anything.
+Only ``workload`` marks slices. For every slice waited for, the bench also
+prints one line with its cycles, first-pixel count, first write request and
+the three stall counters. A slice closed by WAIT_END gets a line with its
+cycles alone, and a slice that may run on either setup a line naming the setup
+that its bursts followed.
 
 Bench structure
 ---------------
@@ -141,11 +189,17 @@ root and treats a missing or empty file as a failure.
 
 - ``commands.hex`` holds one 64-bit command a line (opcode in bits 63:56).
 - ``expect.hex`` holds one 128-bit record a line: type 01 is a burst (40-bit
-  address in bits 119:80, hash in bits 63:0), type 02 ends a slice's bursts and
-  type 03 opens a slice that a core reset will cut.
+  address in bits 119:80, hash in bits 63:0), type 02 ends a slice's bursts,
+  type 03 opens a slice that a core reset will cut and type 04 opens a slice
+  that may run on either of two setups.
 - ``status.hex`` holds one 128-bit line for each WAIT_DONE: SLICE_STATUS,
   LAYER_STATUS, LAYER_KEPT, SLICE_INDEX and OVERRUN_COUNT in bytes 0 to 4, and in
   bits 127:120 the mask of the bytes to compare.
+
+A type 04 record gives in bits 15:0 the length L of each of the two lists that
+follow it, the earlier setup's L records and then the committed setup's, each
+ending in its type 02 record. The slice's WAIT_DONE then has two status lines
+in the same order, the first with bit 119 set.
 
 The commands run strictly in order, each finishing before the next starts:
 
@@ -173,11 +227,24 @@ opcode  command             bench action
 0B      RING_RESET          drop ring_rst_n in the middle of a frame for [15:0]
                             ring cycles, then read COMMIT in the first allowed
                             ring cycle and until bit 0 is 0
-0C      CHECK_FIGURES       mark the next slice waited for
+0C      CHECK_FIGURES       mark the next slice waited for, for its slice time
+                            alone when [0] is set
 0D      TF_AT_START         present the word [31:0] in the slice_start cycle of the
                             next SLICE, where it must transfer
 0E      RING_WRITE_NOCHECK  write frame as 01, without the read-back
 0F      RING_READ           read [15:8] and require the value [7:0]
+10      RING_HOLD           drop ring_rst_n in the middle of a frame and keep it
+                            low
+11      RING_RELEASE        release ring_rst_n, then read COMMIT as after
+                            RING_RESET
+12      WAIT_END            wait for wr_slice_done without reading the status
+13      WAIT_BURSTS         wait until the running slice has written [15:0]
+                            bursts
+14      RACE_COMMIT         send a COMMIT frame that starts at a ring edge in the
+                            eighth [18:16] of the clk period, pulse slice_start
+                            with index [7:0] so that the [15:8]-th clk edge after
+                            the ring edge that takes the data byte samples it,
+                            then read COMMIT until bit 0 is 0
 FF      END                 wait until no read, write or slice is open for 300
                             cycles, check that both lists are used up, print the
                             figures and BENCH PASS
@@ -185,7 +252,7 @@ FF      END                 wait until no read, write or slice is open for 300
 
 A slice cut by CORE_RESET must be marked by a type 03 record. Its bursts before
 the reset are compared by address only, as a prefix of its list, and the rest of
-its records are skipped.
+its records are skipped. A slice on either setup must not be cut.
 
 Checks
 ------
@@ -203,14 +270,21 @@ write requests             ID 0, AWLEN 7, AWSIZE 4, INCR, address a multiple of
                            held until ready, at most 16 bursts waiting for
                            responses, no request outside a slice
 write data                 address and hash of every burst against expect.hex, in
-                           order, and the slice's list complete at wr_slice_done
+                           order, and the slice's list complete at wr_slice_done.
+                           On a slice that may run on either setup, every burst
+                           matches the same one of its two lists
 slice end                  wr_slice_done in the cycle after a write response, only
                            while a slice runs, never for a slice cut by rst_n
-status                     the compared bytes of status.hex, SLICE_CYCLES against
-                           the bench's count, OVERRUN and OVERRUN_COUNT against
-                           the ignored slice_start pulses the bench saw,
-                           STATUS_SEQ one higher per finished slice since the
-                           ring's reset, unused bits zero
+status                     the compared bytes of status.hex (on either setup,
+                           those of the list that the bursts followed),
+                           SLICE_CYCLES against the bench's count, OVERRUN and
+                           OVERRUN_COUNT against the ignored slice_start pulses
+                           the bench saw, STATUS_SEQ one higher per finished
+                           slice since the ring's reset, unused bits zero
+stall counters             FIRST_PIXEL_CYCLES and the three stall counters no
+                           larger than SLICE_CYCLES, CONFLICT_STALLS 0 in
+                           ``workload``, WRITE_STALLS 0 without write
+                           back-pressure
 transform port             tf_ready low in the cycle after slice_start, high in
                            every other cycle from the fifth edge after rst_n
                            rises
@@ -222,9 +296,11 @@ resets                     every valid and ready output low while rst_n is low a
 ring                       every byte back one ring_clk cycle later, hop count
                            decremented, frames for other nodes unchanged, setup
                            registers reading back what was written, unused
-                           addresses reading 0
+                           addresses reading 0, no frame sent while ring_rst_n
+                           is held low
 progress                   a watchdog on each command (200,000 cycles for
-                           WAIT_DONE) and 1,000,000 clk cycles for the run
+                           WAIT_DONE and WAIT_END) and 1,000,000 clk cycles for
+                           the run
 =========================  ======================================================
 
 Four-state reset check
@@ -266,7 +342,7 @@ scan_out through its buffers and inverters, then shifts a random pattern of
 twice the longest chain's length through all eight chains at once in Icarus,
 with scan_en and test_mode high, and compares each scan_out bit with the bit
 that entered the chain one chain length earlier. The combinational cells use
-the kit's models; the scan flops, reset-synchronizer flops and clock gates use
+the kit's models, and the scan flops, reset-synchronizer flops and clock gates use
 short models written by the script, whose outputs change 10 ps after the edge.
 It fails when a chain forks, stops, ends on another port, leaves a scan flop
 out, or when any bit comes out wrong. ``make test-scan-shift`` runs it on a copy
@@ -289,68 +365,94 @@ models ahead of the RTL.
 Results
 -------
 
-The figures below come from two sign-off runs of commit 43b3cba, one of the
-groups lock, design and bench and one of lock, design and mutants, each with
-``-j 4`` on a shared machine. The figures at a latency of 64 come from the
-same groups run on its parent, 22bc1e7, whose RTL, bench and cases are the same
-apart from the workload's latency.
+The figures below come from two sign-off runs of commit 34e8098 on a shared
+machine, one of the groups lock, design and bench, and one of lock, design,
+bench, coverage and mutants with ``-j 4``. Every group passed in both, and all
+ten runs printed BENCH PASS. The per-slice figures and run times are those of
+the first run.
 
 Workload at the planned read latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice budget of the specification plans for a read latency of 128 cycles,
 so the workload run serves every read 128 cycles after its AR handshake. The
-longest slice then takes 32,291 cycles (bench_max_slice_cycles), which meets
-the budget of 32,500 cycles with 209 to spare. The run used 64 cycles before,
-where the longest slice took 30,836. The first filtered pixel comes 25 cycles
-after slice_start at both latencies.
+longest slice takes 31,190 cycles (bench_slice_cycles), which meets the budget
+of 32,500 cycles with 1,310 to spare. No slice has a conflict or write stall.
 
-=====  ==========  ============  ==========  ============
-slice  cycles at   fetch stalls  cycles at   fetch stalls
-index  64          at 64         128         at 128
-=====  ==========  ============  ==========  ============
-118    30,781      0             31,715      935
-119    30,836      59            31,948      1,172
-120    30,777      0             31,210      433
-121    30,781      0             32,291      1,510
-=====  ==========  ============  ==========  ============
+=====  =================================  ======  ============  ===========
+slice  sets                               cycles  fetch stalls  first pixel
+=====  =================================  ======  ============  ===========
+118    sent ahead                         30,781  0             25
+119    sent ahead                         30,788  11            25
+120    sent ahead                         30,788  11            25
+121    sent ahead                         30,781  0             25
+160    corner, sent ahead                 30,793  16            25
+161    corner, sent during slice 160      30,777  0             25
+162    corner, sent during slice 161      30,781  0             25
+163    corner, kept                       31,166  196           255
+164    corner, kept                       31,190  233           255
+=====  =================================  ======  ============  ===========
 
-At 128 cycles the latency is no longer wholly hidden, although the
-specification's table counts it as hidden. The fetch stalls take up to 1,510
-of the 1,780 cycles of margin in a slice. We looked for their cause with a
-local probe of the lanes' freeing and fetch-stall signals, outside the bench,
-which stays at the ports. It found 572 stall episodes in the four slices.
-Nearly all of them start 16 to 48 cycles after the latest freeing, which is in
-line 0 of the next block, and all but one are shorter than 24 cycles. The
-group waited for lies in a pair that was released by the freeing two blocks
-earlier, about 155 cycles before the lanes reach it. In that time the fetcher
-prepares the two pairs released together, sends about 13 requests for each at
-one a cycle, and then waits 128 cycles for the last of them. At 64 cycles the
-same run has a single episode of 59 cycles, in slice 119.
+A kept set has no prefetch of pass 0, so slices 163 and 164 fetch pass 0 after
+the latch. Their first write requests come 427 and 451 cycles after
+slice_start, and FIRST_PIXEL_CYCLES saturates at 255. Every slice whose sets
+were sent ahead has its first filtered pixel 25 cycles after slice_start
+(bench_first_pixel_cycles).
+
+Setup race
+~~~~~~~~~~
+
+In ``setup_race`` the slices at offsets 23 and 24 of phase 3 and at 24 and 25
+of phase 7 ran on the earlier image, and every later offset on the committed
+one, both slices at the offset where the image arrives included. Every slice
+matched one list in full.
 
 Run time
 ~~~~~~~~
 
-The longer latency adds 433 to 1,510 cycles to each workload slice, 3% of the
-run's simulated time. We ran the bench group at both latencies back to back
-with ``-j 4``, while the machine's load average was about 10, and the wall
-times moved within that noise. The mutants group took 923 s before and
-1,036 s after, under a similar load, with the same draw and the same verdicts.
+The ten runs used 17.7 s of CPU time together (rtl_simulation_s), and the bench
+group took 16.5 s. In the second run, on a loaded machine, the bench group took
+51 s, coverage 52 s and mutants 930 s.
 
-=================================  ==========  ===========
-time                               latency 64  latency 128
-=================================  ==========  ===========
-sign-off bench group               39.0 s      36.5 s
-nine runs, summed                  21.1 s      18.9 s
-workload run                       2.6 s       2.2 s
-workload run, simulated            118 us      122 us
-=================================  ==========  ===========
+============  =========  ========
+run           simulated  CPU time
+============  =========  ========
+workload      265 us     2.7 s
+conflicts     81 us      0.8 s
+edges         67 us      0.7 s
+backpressure  64 us      0.7 s
+reset_core    69 us      0.7 s
+reset_ring    213 us     2.1 s
+ring          71 us      0.7 s
+tf_protocol   261 us     2.7 s
+homogeneous   231 us     2.4 s
+setup_race    418 us     4.2 s
+============  =========  ========
+
+Coverage
+~~~~~~~~
+
+========  ===============  =====  ===
+measure   reached          score  bar
+========  ===============  =====  ===
+lines     1,649 of 1,657   99.5%  90%
+branches  677 of 685       98.8%  90%
+========  ===============  =====  ===
+
+Sign-off does not count 37 points in constant functions or in code that
+constants switch off. The branches not reached are the default items of the
+fetcher's and the footprint unit's state machines, the footprint unit's steep
+slope flag, the saturation of SLICE_CYCLES, the pixel queue's reload of an
+empty store with no arrival, the reset synchronizer's test_mode arm, and the
+writer's AW skid register. The eight lines not reached lie in the same
+places.
 
 Mutants
 ~~~~~~~
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and a
-mutant is caught when one of the nine runs fails or hangs.
+mutant is caught when one of the ten runs fails or hangs. It replaces a mutant
+that it proves equivalent.
 
 ========================  ==============  ========  ========  =====  ==========
 draw                      caught          proved    survived  score  bar
@@ -360,9 +462,6 @@ all modules               27 of 30        2         3         90%    85%
 control logic             19 of 20        1         1         95%    70%
 ========================  ==============  ========  ========  =====  ==========
 
-Sign-off replaces a mutant that it proves equivalent. The four survivors are
-the same at both latencies.
-
 =======  ==================================  ======================================
 mutant   place                               change
 =======  ==================================  ======================================
@@ -370,19 +469,18 @@ mutant   place                               change
          (lsr_coord_gen.sv, line 40)         clock never stops
 20       bank 7 read enable                  the macro reads in every cycle
          (fakeregfile_128x64.sv, line 19)
-31       lane 0 window check of column       the block-limit term of ``below``
-         x0 + 1 (lsr_texel_address.sv,       stuck at 0
-         line 63)
+31       lane 0 window check of column       ``block_limit & group <
+         x0 + 1 (lsr_texel_address.sv,       block_low[0]`` stuck at 0, which
+         line 63)                            drops the block-limit term of
+                                             ``below``
 107      fetcher clock enable                pending0_changed stuck at 1, so the
-         (lsr_fetch.sv, line 108)            fetcher's clock never stops
+         (lsr_fetch.sv, line 109)            fetcher's clock never stops
 =======  ==================================  ======================================
 
 None of the four can be caught at the ports, because none changes a value that
 reaches an output. We therefore added no test for them and left them in the
-draw as survivors. To back the reasoning below, we built each of them by hand,
-ran the nine runs from all-ones starting values and five of them from random
-ones, and compared every output in every cycle with the unmutated design. No
-output differed.
+draw as survivors. The reasoning below was not backed by a simulation of the
+mutants against the unmutated design on this RTL.
 
 Mutants 13 and 107 keep a unit's clock running when the unit is idle. Every
 register behind those clock gates either holds its value in its own logic (an
@@ -403,18 +501,19 @@ for a texel that its own issue read from that bank, three cycles after the
 issue, and the capture register is overwritten in every cycle, so an extra
 read never reaches a filter.
 
-Mutant 31 drops the term that makes a texel of the first pair of line 7 a read
-miss when its group lies below both the line-0 and the line-7 freeing values of
-the block (Moonfish-LSR specification, Freeing). In lane 0 the line-7 value
-belongs to the same pixel as the group. For that pixel's u6 the value is
-2 floor((u6 - 8) / 1024) and the group of column x0 is floor(u6 / 512), which
-is never smaller, and the group of column x0 + 1 is the same or one more. The
-compare with the line-7 value is therefore false for every input in lane 0,
-and the dropped term was always 0. Lane 1 needs the term, but a served pass
-cannot set it there either. Along a line du/dx has the sign of a term that
-does not depend on x and is linear in y, so the service rule that u grows along
-lines 0 and 7 makes u grow along every line, and the margin of 8/64 texel
-exceeds the reciprocal's error. No run of the bench sets it in either lane.
+Mutant 31 drops the term that makes a texel of the first pair of a block, from
+block 1 on, a read miss when its group lies below both freeing values of the
+block (Moonfish-LSR specification, Freeing). ``block_low[0]`` is lane 1's
+value at the last pixel of the block before, and ``block_low[1]`` is lane 0's
+value at the pair's own pixel, 2 floor((u6 - 8) / 1024) for that pixel's u6. In lane 0 the group of column x0 is floor(u6 / 512), which is never
+smaller, and the group of column x0 + 1 is the same or one more. The compare
+with ``block_low[1]`` is therefore false for every input in lane 0, and the
+dropped term was always 0. Lane 1 needs the term, but a served pass cannot set
+it there either. Along a line du/dx has the sign of a term that does not depend
+on x and is linear in y, so the service rule that u grows along lines 0 and 7
+makes u grow along every line. Lane 1's pixel lies one column to the right of
+lane 0's on line 0, and the margin of 8/64 texel exceeds the reciprocal's
+error, so its group is not below lane 0's value either.
 
 Release 1.1
 -----------
