@@ -244,10 +244,13 @@ Findings
        specification plans 128, so the throughput figure was not the planned
        one.
      - serious
-     - The workload case serves every read after 128 cycles. Fetch stalls
-       take up to 1,510 cycles of a slice there, within the 1,780-cycle
+     - The workload case serves every read after 128 cycles, and its slices
+       include the corner of the workload set (every pass at scale 1.085 to
+       1.1 and roll 9.5 to 10 degrees) with the next sets sent ahead and on
+       kept sets. Slots are freed from line 0 of each block, so the refills
+       arrive in time; the worst slice leaves 1,310 of the 1,780-cycle
        margin.
-     - workload (bench_max_slice_cycles 32,291 against 32,500)
+     - workload (bench_max_slice_cycles 31,190 against 32,500)
 
 Slice signature ECO
 -------------------
