@@ -82,6 +82,7 @@
       "+case=ring +root=build/eco/src",
       "+case=tf_protocol +root=build/eco/src",
       "+case=homogeneous +root=build/eco/src",
+      "+case=setup_race +root=build/eco/src",
       "+case=signature +root=build/eco/src"
     ]
   },
