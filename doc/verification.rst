@@ -423,15 +423,16 @@ Release 1.1 adds SLICE_CRC, the CRC-32 of a slice's W beats, at status
 addresses 8F to 92. Release 1.0's bench, model and cases stay in the repository
 as they are. The bench change is ``eco/slice_crc_bench.patch``, which
 ``make eco-source`` applies together with the RTL patch to a copy in
-``build/eco/src``. The patched bench keeps the nine runs above, adds the run
-``signature``, reads SLICE_CRC after every slice end and gives ``reset_ring`` a
-second ring reset, between two slices. Its sign-off
-configuration takes the file lists and the runs from ``eco/design.json``:
+``build/eco/src``. The patched bench keeps release 1.0's ten runs, adds the
+run ``signature``, reads SLICE_CRC after every slice end and gives
+``reset_ring`` a second ring reset, between two slices. Its sign-off
+configuration takes the file lists and the eleven runs from
+``eco/design.json``:
 
 .. code-block:: sh
 
    make eco-source
-   signoff run signoff/moonfish_lsr-slice_crc.toml --only lock,design,bench --out build/signoff/bench
+   signoff run signoff/moonfish_lsr-slice_crc.toml --only lock,design,bench -j 4 --out build/signoff/eco_bench
 
 Each run in ``eco/design.json`` carries ``+root=build/eco/src``. The bench then
 reads its case files from ``<root>/tests/cases/<case>/`` instead of
@@ -454,13 +455,21 @@ sequences of 1 to 200 beats and on a whole slice of 15,360 beats.
 The generator writes a fourth file, ``crc.hex``, next to the other three of
 each case. It holds one line per finished slice, in the order in which the
 slices end, with the slice index in bits 39:32 and the expected SLICE_CRC in
-bits 31:0. A slice cut by rst_n has no line. CI regenerates the patched copy's
-cases and requires them to equal the files in the copy.
+bits 31:0. Two kinds of slice differ from this:
+
+- A slice cut by rst_n, or one that ends while ring_rst_n is held low, leaves
+  no snapshot in the ring and has no line.
+- A slice whose start meets a committed setup (``setup_race``) may run on
+  either setup, so it has two lines. The earlier setup's line comes first and
+  has bit 40 set, the committed setup's follows with bit 40 clear.
+
+CI regenerates the patched copy's cases and requires them to equal the files
+in the copy.
 
 A slice whose beats are all zero gives 0x644B46ED. That is the second line of
-``crc.hex`` in ``reset_core`` (slice 71, all layers stale) and in
-``reset_ring`` (slice 81, on the reset setup), which makes both easy to check
-by hand.
+``crc.hex`` in ``reset_core`` (slice 71, all layers stale) and the second and
+last lines in ``reset_ring`` (slices 81 and 123, on the reset setup), which
+makes them easy to check by hand.
 
 SLICE_CRC readout
 ~~~~~~~~~~~~~~~~~
@@ -468,7 +477,7 @@ SLICE_CRC readout
 After a slice ends, the bench queues six read frames back to back: STATUS_SEQ
 (8E), 8F, 90, 91, 92 and STATUS_SEQ again. It assembles SLICE_CRC with 8F as
 bits 7:0 and then looks at the two STATUS_SEQ values. The expected count is
-the number of slices finished since the last ring reset, modulo 256.
+the number of slices finished since the last ring reset or release, modulo 256.
 
 ==============================  ==============================================
 STATUS_SEQ before and after     bench action
@@ -488,15 +497,23 @@ finished slice, and prints a line such as::
 
    slice 3 (index 32): SLICE_CRC b6763876, 1 torn and 0 early reads repeated
 
+For a pair of lines, the value must equal the line of a setup whose bursts the
+slice wrote (see Slices on either setup). A slice that ended while ring_rst_n
+was low is not read at all. The bench notes it with ``no SLICE_CRC, ended with
+ring_rst_n low`` and takes no line for it.
+
 The readout takes place at these points:
 
 - WAIT_DONE, ahead of the status readout.
 - SLICE and SLICE_NOW, right after the slice_start pulse, when the previous
-  slice ended without a WAIT_DONE. The readout then has a watchdog of 20,000
-  cycles and runs while the new slice writes.
-- RING_RESET, before ring_rst_n falls, for a finished slice not yet read.
+  slice ended without a WAIT_DONE (back to back, or after WAIT_END). The
+  readout then has a watchdog of 20,000 cycles and runs while the new slice
+  writes.
+- RING_RESET, RING_HOLD and RACE_COMMIT, before they touch the ring, for a
+  finished slice not yet read.
 - END, for a last slice not yet read. END then fails if ``crc.hex`` has lines
-  left, and prints the number of slices read and of torn reads repeated.
+  left, and prints the number of slices read, of torn reads repeated and of
+  slices without a snapshot.
 
 A readout fails when more than one slice has finished since the previous one,
 so no slice goes unread. Because ``crc.hex`` is read line by line, a missing or
@@ -513,10 +530,13 @@ opcode  command             bench action
 09      WRITE_MODE          back-pressure [0], errors on the next slice [1], long
                             WREADY stalls [2], DECERR in place of SLVERR [3], seed
                             [31:24]
-10      TEXEL               wait until no read is outstanding, then XOR [55:40]
+15      TEXEL               wait until no read is outstanding, then XOR [55:40]
                             into bits 15:0 of the source texel at byte address
                             [39:0] (a mask of 0 restores the texture)
 ======  ==================  ======================================================
+
+TEXEL takes opcode 15 because release 1.0's bench uses 10 to 14 for RING_HOLD,
+RING_RELEASE, WAIT_END, WAIT_BURSTS and RACE_COMMIT.
 
 Long stalls act on top of the back-pressure mode. A stall starts on about
 one cycle in 64 and holds WREADY low for 1 to 64 cycles. The check that
@@ -579,6 +599,36 @@ status bytes as usual. The generator requires the model's snapshot of slice 81
 to hold nonzero bytes in 83 and 8F to 92, so that the reads of 0 cannot pass
 by chance.
 
+Held ring reset
+~~~~~~~~~~~~~~~
+
+Release 1.0's ``reset_ring`` goes on to hold ring_rst_n low across slices, and
+the patched run checks SLICE_CRC around both holds:
+
+- Slice 120 starts in the first hold and ends after the release, so its
+  snapshot arrives and is read at WAIT_DONE (0x80CE02F5).
+- Slice 121 ends in the second hold (WAIT_END). It leaves no snapshot, so the
+  bench does not read it and ``crc.hex`` has no line for it.
+- Slice 122 starts in the same hold. After the release, while slice 122 still
+  runs, the bench reads 8F to 92, which must all be 0 because the hold
+  cleared slice 120's snapshot and slice 121 left none. Slice 122's readout
+  then expects STATUS_SEQ 1 and 0xF6A56383.
+- Slice 123 runs on the reset setup that the release offered and gives
+  0x644B46ED.
+
+Slices on either setup
+~~~~~~~~~~~~~~~~~~~~~~
+
+In ``setup_race`` a COMMIT reaches the core at the clk edge that samples
+slice_start, so each of its 14 slices (indices 50 to 63) runs wholly on the
+earlier setup or wholly on the committed one, and the bench accepts the bursts
+of either. The generator writes both signatures of each slice, and the two
+differ in all 14 pairs. The first seven pairs differ in layer 0's source, size
+and AFFINE, and the last seven in WMIN alone, which rejects passes 0 and 2 on
+one side. The bench compares SLICE_CRC with the line of the setup whose bursts
+the slice wrote, so a slice that writes one setup's bursts and reports the
+other's signature fails.
+
 Required cases
 ~~~~~~~~~~~~~~
 
@@ -587,7 +637,7 @@ case                               run            how
 =================================  =============  ==============================================
 several slices in a row with       signature      slices 1 and 2 back to back, then 1,400 and
 idle cycles between them                          3,000 idle cycles before slices 3 and 4
-                                   workload,      four and eight slices in a row, each started
+                                   workload,      nine and eight slices in a row, each started
                                    homogeneous    after the previous status readout
 rst_n alone in mid-slice, then     reset_core     rst_n low for 8 cycles in slice 70, which has
 the next slice's CRC                              no line, then slice 71 in the first allowed
@@ -596,6 +646,12 @@ the next slice's CRC                              no line, then slice 71 in the 
 ring_rst_n alone in mid-slice      reset_ring     ring_rst_n low for 3 ring cycles in the middle
                                                   of a frame during slice 80, whose CRC is then
                                                   read and compared after its end
+ring_rst_n held across slice       reset_ring     slice 120 started in the hold and read after
+starts and ends                                   the release, slice 121 ended in the hold and
+                                                  not read, 8F to 92 reading 0 after the next
+                                                  release
+slice start that meets a           setup_race     14 slices, each compared with the signature
+committed setup                                   of the setup whose bursts it wrote
 ignored slice_start                tf_protocol    two SLICE_NOW pulses (indices 99 and 98) about
                                                   20 and 40 cycles into slice 20, whose CRC must
                                                   match the model's, which ignores them
@@ -617,165 +673,127 @@ one changed pixel                  signature      slice 4 against slice 1
 Bench results
 ~~~~~~~~~~~~~
 
-We ran the patched bench with the sign-off command above, without ``-j``, on
-a shared machine, after ``reset_ring`` gained its second ring reset. Lock,
-design and bench passed, and all ten runs printed BENCH PASS. The bench group
-took 39 s and the runs used 25.4 s of CPU time together (rtl_simulation_s).
-The machine was loaded, so the runs' wall times (38 s summed) say little. The
-figures are those of release 1.0 (bench_slice_cycles 32,291 from
-``workload``, first pixel 25 cycles).
+The figures in this and the next section come from commit be3cd6e, on a
+shared machine whose load average was about 2 for the bench group and 4 to 8
+for coverage and mutants. ``make eco-source`` applied both patches, and the
+patched bench passed lock, design and bench with ``-j 4``, with BENCH PASS in
+all eleven runs. The bench group took 25 s and the runs used 22.5 s of CPU
+time together (rtl_simulation_s), under the 40 s that sign-off allows. The
+figures are those of release 1.0's bench on the same commit: bench_slice_cycles
+31,190 from ``workload`` and a first pixel at 25 cycles.
 
 ============  ===========  ==========  ===========  =========  ========
 run           slices read  torn reads  early reads  simulated  CPU time
 ============  ===========  ==========  ===========  =========  ========
-workload      4            4           0            123 us     2.6 s
-conflicts     2            2           0            87 us      1.8 s
-edges         2            2           0            72 us      2.4 s
-backpressure  2            2           0            66 us      1.9 s
-reset_core    2            2           0            70 us      1.5 s
-reset_ring    3            3           0            96 us      2.0 s
-ring          2            2           0            72 us      1.6 s
-tf_protocol   4            4           0            121 us     3.9 s
-homogeneous   8            8           0            234 us     4.8 s
-signature     4            4           0            134 us     3.0 s
+workload      9            9           0            268 us     3.1 s
+conflicts     2            2           0            81 us      1.0 s
+edges         2            2           0            67 us      0.8 s
+backpressure  2            2           0            65 us      0.8 s
+reset_core    2            2           0            70 us      0.8 s
+reset_ring    6            6           0            216 us     2.5 s
+ring          2            2           0            72 us      0.8 s
+tf_protocol   9            9           0            264 us     3.2 s
+homogeneous   8            8           0            234 us     2.8 s
+setup_race    14           14          0            422 us     5.2 s
+signature     4            4           0            133 us     1.6 s
 ============  ===========  ==========  ===========  =========  ========
 
-The second ring reset adds about 1 us to ``reset_ring`` (95 us before). Its
-log reads as before, with slice 82 (slice 3 of the run) at SLICE_CRC d5913fca
-and STATUS_SEQ counted from the second ring reset.
+Release 1.0's bench group on the same commit took 23 s with 19.8 s of CPU
+time for its ten runs, which simulate up to 4 us less each than the patched
+ones. In ``reset_ring`` slice 121 is the one slice without a snapshot, as
+expected. In ``setup_race`` slices 50, 51, 57 and 58 ran on the earlier setup
+and the other ten on the committed one.
 
-In ``signature``, slice 3 took 43,655 cycles with 12,436 write stall cycles
-and status 08 (WRITE_ERROR), against 31,136 cycles and no write stalls for
-slice 2. The patched model's tests pass (``python3 -m pytest -q
-build/eco/src/model``, 22 passed in 2.0 s, of which 6 are new). The
-patched copy's cases equal what its generator writes.
+In ``signature``, slice 3 took 43,730 cycles with 12,500 write stall cycles
+and status 08 (WRITE_ERROR), against 31,083 cycles and no write stalls for
+slice 2. The patched model's tests pass (``python3 -m pytest -q -p
+no:cacheprovider build/eco/src/model``, 27 passed in 2.6 s, of which 8 are on
+the signature). The patched copy's cases equal what its generator writes
+(``eco_cases_current`` in ``scripts/ci.sh``, 20.4 s for the eleven cases).
 
-The readout fails on bad input. With one digit of slice 31's line in a copy of
-``signature``'s ``crc.hex`` changed, the run stops with ``BENCH FAIL
-SLICE_CRC reads 581eb2d3, expected 581eb2d2 (slice 2, index 31)``. A scratch
-copy of the patched RTL whose CRC is reloaded by the core reset alone (not at
-slice end) fails ``signature``, ``reset_core`` and ``workload`` at their second
-slice read, for example ``SLICE_CRC reads 4a990554, expected 581eb2d3``.
-Neither copy is kept.
+The readout fails on bad ``crc.hex`` lines. We ran the sign-off bench build on
+three scratch copies of the patched cases, none of which is kept. In the first,
+the last digit of slice 50's earlier-setup line in ``setup_race`` was changed,
+and that slice ran on the earlier setup. In the second, slice 52's pair was
+given the committed setup's value on the earlier line and another value on the
+committed line, and that slice ran on the committed setup. In the third,
+``reset_ring`` gained a line for slice 121.
 
-The reads after the second ring reset of ``reset_ring`` fail on bad input as
-well. In a scratch copy of the patched RTL, the copy register of
-lsr_cdc_handshake ignores its clear when MIRROR is 0, which affects
-u_status_cdc alone. The clock gate still opens at the ring reset, so the copy
-reloads the core's snapshot of slice 81 instead of clearing. In the sign-off
-bench build ``reset_ring`` then stops with ``BENCH FAIL register 83 reads 51,
-expected 00`` at 62,198 ns, and the other nine runs pass. With the bench patch
-as it was before this extension, the same RTL passes all ten runs. The scratch
-copy is not kept.
+======  ==========================================================================
+copy    result
+======  ==========================================================================
+first   ``BENCH FAIL SLICE_CRC reads e535f29b, expected e535f29a (earlier setup)
+        or 36a1dd40 (committed), whichever the bursts matched (slice 1, index 50)``
+second  ``BENCH FAIL SLICE_CRC reads 5051d92d, expected 5051d92d (earlier setup)
+        or 5051d92c (committed), whichever the bursts matched (slice 3, index 52)``
+third   ``BENCH FAIL crc.hex line 4 is for slice index 121, slice index 122
+        finished``
+======  ==========================================================================
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-We ran the coverage and mutants groups on the patched RTL with the ten runs
-(``signoff run signoff/moonfish_lsr-slice_crc.toml --only coverage,mutants -j 4``).
-Both passed. Coverage took 94 s and mutants 1,071 s.
+We ran the coverage and mutants groups on the patched RTL with the eleven runs
+(``signoff run signoff/moonfish_lsr-slice_crc.toml --only
+lock,design,bench,coverage,mutants -j 4``). All five groups passed. Coverage
+took 79 s and mutants 957 s, and the bench group took 74 s in this run
+under the heavier load.
 
 ========================  =========================  ========  ========  =====  =====
 measure                   reached                    proved    survived  score  bar
                                                      equal
 ========================  =========================  ========  ========  =====  =====
-lines                     1,651 of 1,666                                 99.1%  90%
-branches                  678 of 689                                     98.4%  90%
+lines                     1,657 of 1,665                                 99.5%  90%
+branches                  682 of 690                                     98.8%  90%
 mutants, all modules      27 of 30 caught            2         3         90%    85%
 mutants, control logic    19 of 20 caught            1         1         95%    70%
 ========================  =========================  ========  ========  =====  =====
 
 The survivors are mutants 13, 20, 31 and 107, the same four as in release 1.0
-(see Mutants above), and the draw places no mutant in crc_q or in the copy
-register's clear. The lines and branches not reached are all in release 1.0's
-logic (lsr_fetch, lsr_footprint, lsr_perf, lsr_pixel_queue, lsr_reset_sync and
-lsr_writer's AW path).
+(see Mutants above), and the draw places no mutant in crc_q. The lines and
+branches not reached are all in release 1.0's logic (lsr_fetch,
+lsr_footprint, lsr_perf, lsr_pixel_queue, lsr_reset_sync and lsr_writer's AW
+path).
 
 Open items
 ~~~~~~~~~~
 
 Status copy at a ring reset release under the kit's cell models
    The interface states that the status registers read 0 after ring_rst_n
-   until the next slice ends. ``reset_ring`` checks this after a finished
-   slice (see Ring reset after a finished slice) and passes in the sign-off
-   bench build. In a local Verilator build with the kit's cell models (as
-   under Running the bench), a ring reset that follows a finished slice leaves
-   the registers holding the old snapshot. We first saw this with a scratch
-   copy of ``ring`` that stops after slice 90's WAIT_DONE, holds ring_rst_n low
-   for three ring cycles and reads 83, on both releases:
-
-   ======================================  =======  ==================  ========
-   build                                   release  ring_reset falls    83 reads
-                                                    at edge after
-                                                    ring_rst_n rises
-   ======================================  =======  ==================  ========
-   Verilator, kit cell models              1.1      first               5A
-   Verilator, kit cell models              1.0      first               5A
-   Verilator, sign-off bench build         1.1      (not traced)        00
-   Verilator, sign-off bench build         1.0      (not traced)        00
-   Icarus, Yosys netlist, kit cell models  1.1      second              00
-   Icarus, Yosys netlist, kit cell models  1.0      second              00
-   ======================================  =======  ==================  ========
-
-   With release 1.1 under Verilator, ring_rst_n falls at 42,853.217 ns and
-   rises at 42,883.217 ns. While it is low, u_status_cdc's copy clock runs and
-   byte 3 of the copy goes from 5A to 00 at 42,858.217 ns. At the next rising
-   ring_clk edge, 42,888.217 ns, stage 1's QN rises and stage 2's QN falls in
-   the same time step, so ring_reset is released one edge early, and the copy
-   clock rises in that step as well. A monitor triggered by that copy clock
-   edge still sees clear at 1, but the copy register's process sees 0
-   and loads src_data, so byte 3 ends the step at 5A and the read that
-   completes at 42,998.217 ns returns 5A. Release 1.0 does the same at 42,138.217 ns, and
-   ``signature`` extended in the same way reads 1E (slice 4's index) at
-   133,868.217 ns. In the sign-off bench build the same read returns 00, and a
-   read that expects the old 5B in a longer copy of ``ring`` fails with
-   ``register 83 reads 00, expected 5b``.
+   until the next slice ends, and ``reset_ring`` checks this after a finished
+   slice (see Ring reset after a finished slice). The sign-off bench build
+   passes. A local Verilator build of the patched copy with the kit's cell
+   models (as under Running the bench) fails ``reset_ring`` at commit be3cd6e
+   with ``BENCH FAIL register 83 reads 51, expected 00`` at 62,148.217 ns,
+   while the other ten runs pass in that build.
 
    This is a simulation ordering effect and not a design fault. The kit's
    DFFASRHQNx1 model is a UDP whose output changes in the active region at
    the clock edge, not through a nonblocking assignment, so a flop that the
-   simulator evaluates later in the same time step sees the new value.
-   Verilator evaluated both the second synchronizer stage and the copy
-   register after the stage that feeds them. Icarus ordered the flattened
-   netlist differently and released at the second edge with the copy
-   cleared. A small bench of the reset synchronizer, a clock gate and two
-   flops on the synchronized reset (one on the clock, one behind the gate)
-   shows the race directly. Under Verilator both flops load their data at
-   the release edge, and under Icarus the gated flop does while the ungated
-   one waits for the next edge. The sign-off bench builds the kit cells from
-   models whose flop state is a nonblocking assignment, which gives the
-   hardware's order.
+   simulator evaluates later in the same time step sees the new value. At
+   the ring_clk edge after ring_rst_n rises, Verilator evaluates the second
+   stage of the ring reset synchronizer and u_status_cdc's copy register after
+   the stage that feeds them. ring_reset is then released one edge early, and
+   the copy register, whose gated clock rises in the same step, loads the old
+   snapshot instead of clearing. Icarus on the Yosys netlist with the same
+   cell models orders the step the other way and reads 00. The sign-off bench
+   builds the kit cells from models whose flop state is a nonblocking
+   assignment, which gives the hardware's order, so only that build decides.
 
    In silicon the path from u_ring_reset_sync/u_stage2 to the copy register
    is an ordinary hold check within ring_clk (the constraints relax hold only
    from the reset ports and between the two clocks), which static timing
-   covers. We did not report that path's slack on a routed database.
-
-   The effect can bite any register behind a clock gate whose reset comes
-   straight from a DFFASRHQN synchronizer in the same time step. In this RTL
-   those are u_status_cdc.dst_data and u_ring_node.committed_q, both on
-   ring_reset. The second loads the shadow image at that edge, which the same
-   reset has already set to the reset values, so nothing shows. The core
-   domain's gated registers take their reset from the unit reset registers,
-   one flop later, and are not exposed. In the local Verilator build the ring
-   domain's ungated registers also leave reset early, since ring_reset falls
-   one edge early. The nine runs of release 1.0 pass in that build.
-
-   For the same reason the patched ``reset_ring`` fails in that build, with
-   ``BENCH FAIL register 83 reads 51, expected 00`` at 62,148 ns, while the
-   other nine runs of release 1.1 pass. Only the sign-off bench build decides,
-   so a local run with the kit's models is expected to show this failure.
-
-   To run the bench under Icarus we replaced one ``$isunknown`` on a
-   concatenation in a scratch copy of the bench, because Icarus 13 returns 1
-   for any concatenation there (``{1'b0, 1'b0}`` included). The cases of 42
-   and 43 us then took 6.5 and 7.9 minutes.
+   covers. We did not report that path's slack on a routed database. The
+   only other register behind a clock gate on ring_reset, u_ring_node's
+   committed_q, loads the shadow image at that edge, which the same reset has
+   already set to the reset values, so nothing shows there.
 
 Early readouts
-   In all 33 readouts the first attempt was torn and the second settled.
+   In all 60 readouts the first attempt was torn and the second settled.
    The snapshot reaches the ring domain while the first six frames are read,
    so the branch that compares a readout made before the snapshot arrives
-   with the previous value has not run.
+   with the previous value has not run. The reads of 8F to 92 after the ring
+   resets and the held release check the cleared value directly instead.
 
 Not recorded here
    Gate-level runs of the patched RTL, and the hold slack above.
