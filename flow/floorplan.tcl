@@ -1,4 +1,4 @@
-# Floorplan: a 1.5:1 die whose core holds the synthesized cells and macros at 52%
+# Floorplan: the frozen 1.5:1 outline, with the core inside a routing margin
 
 source flow/common.tcl
 load_stage $::env(SYNTH_ODB)
@@ -17,21 +17,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Outline
-# The die is 1.5 times as wide as it is high. A margin of 2.16 um (eight rows,
-# forty sites) between die and core leaves room to route away from the pins.
-set utilization 0.52
-set aspect 1.5
+# The outline is frozen since RTL freeze: a 1.5:1 die that held the frozen
+# netlist's cells and macros at 52% (219.942 x 146.610 um, 4,073 sites by 543
+# rows, the limits' die area goal). A later netlist keeps it, and its
+# utilization is reported against it. A margin of 2.16 um (eight rows, forty
+# sites) between die and core leaves room to route away from the pins.
 set margin 2.16
 set row_height 0.270
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# (aspect * H - 2 margin) (H - 2 margin) = core area, solved for the die height H
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set die_height [expr {round($die_height / $row_height) * $row_height}]
-set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
+set die_width [expr {4073 * $site_width}]
+set die_height [expr {543 * $row_height}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
