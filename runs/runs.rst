@@ -214,6 +214,24 @@ so.
      - 0 (router); sign-off's routing check: 6 shorts of held to new
        nets on M2 and V2
      - 1,577 cells added, 2,004 nets rerouted
+   * - 18
+     - 56033bc (release 1.2's RTL), sign-off from 36ef137
+     - sign-off: SIGNOFF FAIL (ir, port skew, die area)
+     - +10.1 (sign-off, SS)
+     - 0
+     - +7.1 ps at FF (sign-off)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 15,387 um2 of cells (59.2%), die 32,361 um2
+   * - 19
+     - 975f9ed (run 18's RTL and synthesis, frozen outline)
+     - global routing when the session ended
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - die 32,246 um2, 52.1% at floorplan
 
    * - 17
      - release 1.0 rebuilt at 3babf73 on a replaced machine; ECO stages
@@ -241,4 +259,6 @@ release build repeated on a replaced machine), ``14-slice-crc.rst`` (release
 1.1's ECO on release 1.0's rebuilt database), ``15-slice-crc.rst`` (the ECO
 routed, repaired and signed off, with its failures), ``16-slice-crc.rst`` (run
 15's fixes, stopped at routing by shorts that only sign-off's check saw),
-``17-slice-crc.rst`` (release 1.0 rebuilt, the ECO to its round check).
+``17-slice-crc.rst`` (release 1.0 rebuilt, the ECO to its round check),
+``18-repairs.rst`` (release 1.2's RTL through the release flow, its sign-off
+failures and the frozen outline).

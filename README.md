@@ -7,53 +7,69 @@ the display controller's slice buffer. It is one flat hard macro in ASAP7 with
 ten SRAM macros, clocked at the panel pixel rate of 1.125 GHz (888 ps, SS
 0.63 V 100 C).
 
-![signal wiring of run 12, the release: M2 to M4 as density, M5 to M7 in colour, M7 bands hatched](runs/routed_layers.png)
+![signal wiring of run 18: M2 to M4 as density, M5 to M7 in colour, M7 bands hatched](runs/routed_layers.png)
 
-Run 12 is the release build: `make signoff` from a clean checkout, with an
-empty `build/`, rebuilt the block from committed files to GDS (ECO, setup
-and hold recovery and leakage stages included) and gave **SIGNOFF PASS**
-(29 groups) at the final Vt mix, with slices within 32,291 cycles. Every
-target of the specification below is met. Of the project's own checks,
-scan shift, the four-state reset check, Vt mix, utilization and the
-floorplan check pass; the clock report misses the project's own clock
-spread budget, which is not a target of the specification, so `make
-signoff` exits with an error and that item stays open in `signoff/pending`.
-Release 1.0 therefore meets every target of the specification with SIGNOFF
-PASS, and it is not signed off by the project's own definition, `make
-signoff` passing, while the clock spread row stands.
+The RTL now carries four repairs over release 1.0 (release 1.2 below):
+slices at the corner of the workload set finish within 32,500 cycles, a
+held ring reset no longer puts the reset setup into effect at once,
+discarded prefetches no longer alias the serial of the running pass, and a
+setup that reaches the core in the latch cycle no longer tears the slice.
+Release 1.2 is not signed off. Its first build, run 18, gave **SIGNOFF
+FAIL**: 25 groups pass, among them setup and hold at every corner, the
+bench, equivalence, LVS, DRC and routing, and three fail: the die area
+goal, static IR drop at the staging SRAMs and the skew of the port
+registers. The floorplan had sized the die again from the larger netlist;
+it now keeps the outline frozen at RTL freeze, and run 19 on it has not
+finished. Release 1.0 (run 12, SIGNOFF PASS) stays the signed-off release,
+and `make signoff` at commit 8eb95d5 rebuilds it.
 
-Run 13 built the same files again from a clean clone of commit 6106571 on a
-replaced machine: the same SIGNOFF PASS with the same figures, the failure
-tests of the own checks, leakage stage, views and ECO on its build, and
-`signoff run --release` on it passed; `runs/signoff.csv` holds its figures
-([runs/13-rebuild.rst](runs/13-rebuild.rst)).
-
-Figures come from run 12, built from commit 7bb8a42 (record
-[runs/12-release.rst](runs/12-release.rst), table in
-[runs/](runs/runs.rst)); the documentation around it was committed after.
+Figures come from run 18, built from commit 56033bc and signed off from
+commit 36ef137 (same RTL; record [runs/18-repairs.rst](runs/18-repairs.rst),
+table in [runs/](runs/runs.rst)), except where a row names run 12.
 
 | target (the specification's) | measured | from |
 |---|---|---|
-| core clock 888 ps at SS, setup | met: WNS +7.5 ps at SS, TT +126.5 ps, FF +182.8 ps | run 12, sign-off |
-| hold at every corner (8 ps of uncertainty) | met: +4.4 ps at FF, +12.6 ps at TT, +22.4 ps at SS | run 12, sign-off |
-| ring clock 10 ns, asynchronous | met with over 5 ns of margin | run 12, sign-off |
-| modes func and shift | both timed at SS, TT and FF; shift setup +4.94 ns, shift hold +4.4 ps at FF | run 12, sign-off |
-| full scan and clock gating | 17,904 scan flops in 8 chains (7 x 2,443 or 2,444 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the final netlist | run 12, own check |
-| port budgets (445, 355, 490, 4000 ps) | in the SDC with `at_mean_arrival`; sign-off's port skew items pass | run 12, sign-off |
-| outline 1.5:1, 52% starting utilization | die 219.9 x 146.6 um (32,246 um2, the locked goal), 52.1% at floorplan, 59.4% final (15,379.0 um2 of cells) | run 12 |
-| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI and on the routed layout | run 12, own check |
-| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,437 tracks (33.5%), no signal wire in a band; the LEF leaves them open | run 12, own check |
-| M1 to M7 signals, M8 and M9 power | signal wires on M2 to M7, zero router violations; grid to M9 | run 12, sign-off |
-| Vt mix: SLVT at most 25%, RVT at least 35% | SLVT 0.5%, LVT 4.4%, RVT 95.1% after leakage recovery (first closed database: 6.8%, 25.3%, 67.9%) | run 12, own check |
-| leakage at TT, first closed and final database | cell leakage 125.4 to 27.0 uW; with the SRAMs 1,414.4 to 1,316.0 uW (estimate) | run 12, `make leakage-report` |
-| clock-pin slew within 60 ps at TT (sign-off's rule for ASAP7) | met: 38.5 ps at TT | run 12, sign-off |
-| static IR drop within 3% per rail | met: 2.96% (estimate: each SRAM counts 8.2 mW, see Open) | run 12, sign-off |
-| power | 118.8 mW on the workload at TT, 81.2 mW of it in the SRAMs, leakage 1.32 mW (estimate, typical-only SRAM views) | run 12, sign-off |
-| slice within 32,500 cycles on the workload set | 32,291 at the planned read latency of 128 cycles | run 12, sign-off's bench |
-| slice start to first filtered pixel at most 26 cycles | 25 | run 12, sign-off's bench |
-| about 50,000 cells (limit file: 100,000, the corrected plan) | 93,843 synthesized, 17,908 flops, 13,256.9 um2 of cells; by unit in the specification (Physical design, Size by unit; `make unit-size`); the plan made no estimate per unit (its total: 46,000); 2,436 cells of lane 1 copies to recover | run 12's synthesis of 1e7f4fe's RTL |
-| sign-off | SIGNOFF PASS, 29 groups, in `make signoff` from a clean checkout (coverage 99.1% of lines, 98.4% of branches; mutants 90%, control 95%) | run 12 |
-| project's own clock budget: every register within 5% of the period of the mean arrival | misses: 66.5 ps from the mean at SS (56.8 at TT, 51.3 at FF) against 44.4 ps, after three attempts; not a target of the specification, and sign-off's clock checks pass | run 12, own clock report |
+| core clock 888 ps at SS, setup | met: WNS +10.1 ps at SS, TT +98.1 ps, FF +141.7 ps | run 18, sign-off |
+| hold at every corner (8 ps of uncertainty) | met: +7.1 ps at FF, +18.7 ps at TT, +33.2 ps at SS | run 18, sign-off |
+| ring clock 10 ns, asynchronous | met with over 4.9 ns of margin | run 18, sign-off |
+| modes func and shift | both timed at SS, TT and FF; shift setup +4.91 ns, shift hold +7.1 ps at FF | run 18, sign-off |
+| full scan and clock gating | 18,004 scan flops in 8 chains (7 x 2,457 or 2,458 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the final netlist | run 18, own check |
+| port budgets (445, 355, 490, 4000 ps) | in the SDC with `at_mean_arrival`; **missed**: a port register 48.1 ps from the mean clock arrival at SS against 44.4 ps (8 of 551 over; release 1.0: 34.5 ps) | run 18, sign-off |
+| outline 1.5:1, 52% starting utilization | **missed** in run 18: die 220.320 x 146.880 um (32,361 um2) against the frozen 219.942 x 146.610 (32,246 um2); 51.9% at floorplan, 59.2% final. The floorplan now keeps the frozen outline (52.1%) | run 18; run 19 not finished |
+| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI and on the routed layout | run 18, own check |
+| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,442 tracks (33.5%), no signal wire in a band | run 18, own check |
+| M1 to M7 signals, M8 and M9 power | signal wires on M2 to M7, zero router violations; grid to M9 | run 18, sign-off |
+| Vt mix: SLVT at most 25%, RVT at least 35% | SLVT 0.6%, LVT 4.8%, RVT 94.7% after leakage recovery | run 18, own check |
+| leakage at TT, first closed and final database | not run on run 18; release 1.0: cell leakage 125.4 to 27.0 uW (with the SRAMs 1,414.4 to 1,316.0 uW, estimate) | run 12, `make leakage-report` |
+| static IR drop within 3% per rail | **missed**: 3.17% on VDD and 3.18% on VSS at the staging SRAMs (estimate: each SRAM counts 8.2 mW); release 1.0: 2.96% | run 18, sign-off |
+| power | 119.1 mW on the workload at TT (estimate, typical-only SRAM views) | run 18, sign-off |
+| slice within 32,500 cycles on the workload set | 31,190 at the planned read latency of 128 cycles, the corner of the set with sets sent ahead and kept included | run 18, sign-off's bench |
+| slice start to first filtered pixel at most 26 cycles | 25 | run 18, sign-off's bench |
+| about 50,000 cells (limit file: 100,000, the corrected plan) | 93,920 synthesized, 18,008 flops, 13,281.4 um2 of cells; by unit in the specification (Physical design, Size by unit) | run 18's synthesis |
+| sign-off | **SIGNOFF FAIL**: 25 groups pass, ir, clocks (port skew) and goals (die area) fail; coverage 99.5% of lines, 98.8% of branches; mutants 90%, control 95% | run 18 |
+| project's own clock budget: every register within 5% of the period of the mean arrival | misses: 95.2 ps from the mean at SS (81.5 at TT, 74.0 at FF) against 44.4 ps; release 1.0: 66.5 ps after three attempts; not a target of the specification | run 18, own clock report |
+
+## Release 1.2 (in progress)
+
+- RTL: the four repairs, each with a bench case that fails on release
+  1.0's RTL (commit 8eb95d5) and passes now: the workload case's corner
+  slices (34,197 cycles before, 31,190 after), held ring resets in
+  `reset_ring`, four layer-0 prefetches in a row during pass 3 in
+  `tf_protocol`, and the new run `setup_race`. The documents state the
+  rules as they now are (specification, interface, integration and
+  verification notes).
+- Build: a new run of the release flow, not an ECO, because the freeing
+  change reaches the lanes and the fetcher. Run 18 (`make -j2 gds views`
+  from a clean checkout of 56033bc, 2 h 39 min) and its sign-off and own
+  checks: SIGNOFF FAIL on the three items above, which stand in
+  `signoff/pending`; `runs/signoff.csv` keeps release 1.0's record.
+- Fix: `flow/floorplan.tcl` keeps the frozen outline (commit 975f9ed),
+  which gives release 1.0's die and grid again. Run 19 started on it from
+  run 18's synthesis; it is not finished, so the drop and the port skew on
+  the frozen outline are not known. `signoff run --release` has not run.
+- CI: `.ci/run` on a clean clone of commit 36ef137 with an empty home
+  folder passed in 15.9 minutes (9 of 9 steps), beside run 18's detailed
+  routing.
 
 ## Release 1.0
 
@@ -95,7 +111,16 @@ Figures come from run 12, built from commit 7bb8a42 (record
 - Open: the clock spread against the project's own budget; the items under
   Open below.
 
-## Release 1.1 (in progress)
+## Release 1.1 (layout deferred)
+
+The slice signature's layout is deferred while release 1.2 replaces
+release 1.0's database: the ECO was planned on release 1.0's final
+database, and its layout scripts (`flow/slice_crc*`, the `eco-*` and
+`slice-crc-*` rules) run on that database at commit 8eb95d5, outside
+`make signoff` and CI. Its patches apply to the repaired RTL and bench,
+and CI runs the patched bench (11 runs, all BENCH PASS; coverage 99.5% of
+lines and 98.8% of branches, mutants 27 of 30 and 19 of 20, on commit
+be3cd6e; verification notes, Release 1.1).
 
 Release 1.1 adds SLICE_CRC, a CRC-32 of every write data beat of a slice,
 at status addresses 8F to 92 (interface, Slice signature), so that a whole
@@ -123,9 +148,9 @@ on smaller boxes, and the rest of release 1.1's build has not run since.
 
 | item | state | from |
 |---|---|---|
-| patched bench (10 runs, SLICE_CRC checked after every slice) | passes, 29 s | `--only lock,design,bench`, commit 7507b6a |
-| coverage, mutants on the patched RTL | 99.1% lines, 98.4% branches; 27 of 30 and 19 of 20 (same four survivors as 1.0) | same configuration |
-| patched model tests (zlib reference, parallel update) | 22 pass | CI |
+| patched bench on the repaired RTL (11 runs, SLICE_CRC checked after every slice) | passes, 25 s | `--only lock,design,bench`, commit be3cd6e |
+| coverage, mutants on the patched RTL | 99.5% lines, 98.8% branches; 27 of 30 and 19 of 20 (the same four survivors) | same configuration |
+| patched model tests (zlib reference, parallel update) | 27 pass | CI |
 | patched synthesis | 94,977 cells, 13,440.4 um2 | run 14 |
 | netlist ECO on 1.0's final database | 1,577 cells added (96 flops, 1,365 copied gates, 43 read-back patch cells, 52 taps, 21 leaf clock buffers), none removed or moved; no existing register's clock wire changed; chains 2,452 or 2,453 and 833; floorplan check passes; utilization 60.2% | run 16 |
 | sign-off's drop on the placed ECO (before routing) | 2.94% against 3% (estimate; no wires yet) | runs 15 and 17, `--only ir` |
@@ -146,9 +171,11 @@ and runs its sign-off and own checks.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1e7f4fe (die 219.9 x 146.6 um, 32,246 um2). From
-here on an RTL change needs a reason from a report, a review finding or a
-failing test, and its commit names that reason.
+The RTL was frozen at commit 1e7f4fe (die 219.942 x 146.610 um, 32,246 um2,
+which the floorplan keeps). From there on an RTL change needs a reason from
+a report, a review finding or a failing test, and its commit names that
+reason; the four repairs of release 1.2 (commits 6b38dfb, 78ccc8f, 30ff54c,
+bd4a520) each name the failing case.
 
 ## Repository
 
@@ -209,27 +236,32 @@ routing takes 12 threads and more than 30 GB of memory.
 
 ## Open
 
-- Release 1.1: no database of it has passed sign-off's routing check.
-  Run 15 failed it on held wires over new cells, run 16 on six shorts of
-  held nets to new wires that the router reported clean, and run 17's
-  round check, which runs the router's checker on each clean round, ran
-  out of memory before it gave a figure (runs 15 to 17). The repair round,
-  views, sign-off and own checks of release 1.1 wait on it. Nets rerouted
-  exceeds the ECO's goal of 2,000 (2,004 in runs 16 and 17 before the
-  repair round), since the held nets over new cells' own metal and those
-  that the routing rounds name must be routed again (`signoff/pending`).
+- Release 1.2 is not signed off. Run 18 failed sign-off on the die area
+  goal (32,361 um2 against 32,246, fixed in the floorplan since), on static
+  IR drop at the staging SRAMs (3.17% and 3.18% against 3%, release 1.0
+  2.96%) and on port register skew (48.1 ps against 44.4, release 1.0
+  34.5 ps). Run 19 on the frozen outline must show whether the drop and
+  the skew return to release 1.0's; if the port skew still misses, the
+  port registers' clock leaves need steering. These three stand in
+  `signoff/pending` with run 18's figures.
+- Release 1.1: its layout is deferred (above). No database of it has
+  passed sign-off's routing check: run 15 failed it on held wires over new
+  cells, run 16 on six shorts of held nets to new wires that the router
+  reported clean, and run 17's round check ran out of memory before it
+  gave a figure. Nets rerouted exceeds the ECO's goal of 2,000 (2,004 in
+  runs 16 and 17 before the repair round, `signoff/pending`).
 - In a local Verilator build with the kit's own cell models, a register
   behind a clock gate whose clear comes from a DFFASRHQN reset synchronizer
   in the same time step can take its data instead of the clear at the
   reset's release (u_status_cdc's copy after ring_rst_n). Sign-off's bench
   build keeps the hardware order, and in hardware it is a hold path that
   static timing covers; the verification notes give the probe.
-- CI: a clean clone of commit 3babf73 passed `.ci/run` with an empty home
-  folder in 19.7 minutes, with release 1.0's placement and clock tree
-  stages running beside it. Later commits change only the ECO's flow
-  scripts, make rules and documents, which CI does not run.
-- Clock tree: registers reach 66.5 ps from the mean arrival at SS on run
-  12's routed layout (56.8 at TT, 51.3 at FF; run 11: 65.1 at SS) against the project's own
+- CI: a clean clone of commit 36ef137 passed `.ci/run` with an empty home
+  folder in 15.9 minutes, beside run 18's detailed routing. The commits
+  after it change the floorplan's outline (which CI's flow runs, and run
+  19 ran through global routing) and documents.
+- Clock tree: registers reach 95.2 ps from the mean arrival at SS on run
+  18's routed layout and 66.5 ps on run 12's (56.8 at TT, 51.3 at FF; run 11: 65.1 at SS) against the project's own
   budget of 44.4 ps. Three attempts missed: repeaters for split leaf
   buffers, copies of the scattered clock gates and trimming the tree
   builder's delay buffers (runs/10-clock-slew.rst, runs/11-hold-margins.rst).
@@ -264,20 +296,14 @@ routing takes 12 threads and more than 30 GB of memory.
   figure is on the high side.
 - Mutants: sign-off's mutants group passes at 90% (control 95%). The four
   survivors (two clock enables stuck at 1, bank 7's read enable stuck at 1,
-  one window compare stuck at 0) change no output in any case from
-  all-ones or random start values, and the verification notes give the
-  reason for each; no test can catch them at the ports.
-- Throughput: at the planned read latency of 128 cycles the fetch stalls
-  take 433 to 1,510 cycles of a slice (32,291 at most, against 32,500), so
-  the latency is not hidden in full as the plan assumed.
-- CI: on the replaced machine, `.ci/run` on a clean clone of commit
-  20c8914 with an empty home folder, the machine otherwise idle, passed in
-  12.0 minutes (720 s, 6 of 6 steps), under the 20-minute aim; the function
-  checks took 8.8 minutes and the flow to scan chain stitching with the
-  early run beside it 11.7. On the machine before it, clean-clone runs took
-  19.6 minutes idle (commit 128ffec) and 23.7 to 26.5 minutes with other
-  runs beside them (commits 3f193f8, 51aef57); with a run beside it CI can
-  still pass 20 minutes.
+  one window compare stuck at 0) changed no output in any case from
+  all-ones or random start values when simulated by hand on release 1.0's
+  RTL (not repeated on the repaired RTL), and the verification notes give
+  the reason for each; no test can catch them at the ports.
+- Throughput: a slice on kept sets is not prefetched, so pass 0 is fetched
+  after the latch (about 200 fetch stalls, 31,190 cycles at most, first
+  pixel at 255 cycles); the first-pixel bound holds only with texels
+  resident, as the specification states.
 - Synthesis merges the four identical write address and enable register
   sets of the texel banks into one. On run 07's routed layout that set
   reaches the banks' write address pins with +366 ps of setup at SS, so it
