@@ -140,8 +140,10 @@ The leakage report, the views' failure tests and ``signoff run
 --release`` on run 18's build. Run 19 (the same RTL with the frozen
 outline, commit 975f9ed) was started from run 18's synthesis at 10:17. Its
 floorplan gave the frozen die (219.942 x 146.610 um, 52.1%) and the grid's
-east M7 edge pair at 214.851 to 216.483 um, and it reached global routing
-before the session's time ran out; none of its later stages, and no
+east M7 edge pair at 214.851 to 216.483 um. At global route it read
+-2.2 ps of setup and +5.0 ps of hold on the router's estimate (run 18:
+-76.5 and -0.7), and it was in detailed routing when the session's time ran
+out; none of its later stages, and no
 sign-off of it, ran. Sign-off's drop on its clock tree database could not
 be read (the netlist that sign-off writes from an unrouted database
 stopped Yosys on a tie net, ``wmask_tie_0``), so the drop on the frozen

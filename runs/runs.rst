@@ -225,10 +225,10 @@ so.
      - 15,387 um2 of cells (59.2%), die 32,361 um2
    * - 19
      - 975f9ed (run 18's RTL and synthesis, frozen outline)
-     - global routing when the session ended
+     - detailed routing when the session ended
+     - -2.2 (global route)
      - not read
-     - not read
-     - not read
+     - +5.0 ps at FF (global route)
      - not read
      - not run
      - die 32,246 um2, 52.1% at floorplan

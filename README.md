@@ -35,7 +35,7 @@ table in [runs/](runs/runs.rst)), except where a row names run 12.
 | modes func and shift | both timed at SS, TT and FF; shift setup +4.91 ns, shift hold +7.1 ps at FF | run 18, sign-off |
 | full scan and clock gating | 18,004 scan flops in 8 chains (7 x 2,457 or 2,458 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the final netlist | run 18, own check |
 | port budgets (445, 355, 490, 4000 ps) | in the SDC with `at_mean_arrival`; **missed**: a port register 48.1 ps from the mean clock arrival at SS against 44.4 ps (8 of 551 over; release 1.0: 34.5 ps) | run 18, sign-off |
-| outline 1.5:1, 52% starting utilization | **missed** in run 18: die 220.320 x 146.880 um (32,361 um2) against the frozen 219.942 x 146.610 (32,246 um2); 51.9% at floorplan, 59.2% final. The floorplan now keeps the frozen outline (52.1%) | run 18; run 19 not finished |
+| outline 1.5:1, 52% starting utilization | **missed** in run 18: die 220.320 x 146.880 um (32,361 um2) against the frozen 219.942 x 146.610 (32,246 um2); 51.9% at floorplan, 59.2% final. The floorplan now keeps the frozen outline (52.1%) | run 18; run 19 did not finish |
 | pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI and on the routed layout | run 18, own check |
 | one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,442 tracks (33.5%), no signal wire in a band | run 18, own check |
 | M1 to M7 signals, M8 and M9 power | signal wires on M2 to M7, zero router violations; grid to M9 | run 18, sign-off |
@@ -67,9 +67,8 @@ table in [runs/](runs/runs.rst)), except where a row names run 12.
   which gives release 1.0's die and grid again. Run 19 started on it from
   run 18's synthesis; it is not finished, so the drop and the port skew on
   the frozen outline are not known. `signoff run --release` has not run.
-- CI: `.ci/run` on a clean clone of commit 36ef137 with an empty home
-  folder passed in 15.9 minutes (9 of 9 steps), beside run 18's detailed
-  routing.
+- CI: `.ci/run` on a clean clone of commit f15127a with an empty home
+  folder passed in 13.4 minutes (9 of 9 steps).
 
 ## Release 1.0
 
@@ -256,10 +255,8 @@ routing takes 12 threads and more than 30 GB of memory.
   reset's release (u_status_cdc's copy after ring_rst_n). Sign-off's bench
   build keeps the hardware order, and in hardware it is a hold path that
   static timing covers; the verification notes give the probe.
-- CI: a clean clone of commit 36ef137 passed `.ci/run` with an empty home
-  folder in 15.9 minutes, beside run 18's detailed routing. The commits
-  after it change the floorplan's outline (which CI's flow runs, and run
-  19 ran through global routing) and documents.
+- CI: a clean clone of commit f15127a passed `.ci/run` with an empty home
+  folder in 13.4 minutes (9 of 9 steps), beside run 19's global routing.
 - Clock tree: registers reach 95.2 ps from the mean arrival at SS on run
   18's routed layout and 66.5 ps on run 12's (56.8 at TT, 51.3 at FF; run 11: 65.1 at SS) against the project's own
   budget of 44.4 ps. Three attempts missed: repeaters for split leaf
