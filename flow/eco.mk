@@ -9,7 +9,7 @@ $(FLOW_BUILD)/5_4_detail_route.spef: $(FLOW_BUILD)/5_4_detail_route.odb flow/ext
 # the router gets the route threads. More regions cut the router's memory
 # and cost time (flow/eco_hold.tcl).
 ECO_REGIONS ?= 1
-ECO_SCRIPTS = flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_merge.tcl flow/eco_check.tcl flow/eco_wires.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/port_clock.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_merge.tcl flow/eco_check.tcl flow/eco_wires.tcl
 eco_session = $(stage_env) openroad -threads $(2) -no_init -exit flow/$(1).tcl > $(FLOW_LOGS)/5_5_$(1).log 2>&1 \
   || (tail -30 $(FLOW_LOGS)/5_5_$(1).log; exit 1)
 

@@ -62,11 +62,29 @@ set clock_slews [read_clock_slews]
 set clock_over [clock_slew_misses]
 figure routed_clock_slew_misses $clock_over
 
+# Port register arrival on the extracted wires (flow/port_clock.tcl)
+# The router's estimate read the tf_data registers 15 to 28 ps earlier
+# than their extracted wires (runs 18 and 19), so port registers more than
+# 30 ps after the mean are mended here once more, and a lifted leaf may
+# land at most 15 ps before it. That keeps about 14 ps under sign-off's
+# 44.4 ps for the new leaves' wires, which are estimated until the router
+# has run.
+source flow/port_clock.tcl
+set port_late_bound 30.0
+set port_pins [port_register_pins]
+if {![llength $port_pins]} {
+  error "eco: no port registers found"
+}
+lassign [port_arrivals $port_pins] port_mean port_late port_early
+figure routed_port_registers [format "%d, mean arrival %.1f ps, latest %+.1f ps, earliest -%.1f ps" \
+  [llength $port_pins] $port_mean $port_late $port_early]
+port_outliers $port_pins $port_mean $port_late_bound
+
 # Met at both corners: the routed database goes on as it is, with no
 # changed net for the router
 set changed_path $flow_build/5_5_eco_changed.txt
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slew_misses == 0 && $capacitance_misses == 0
-    && $clock_over == 0} {
+    && $clock_over == 0 && $port_late <= $port_late_bound} {
   figure eco_changes none
   save_stage $flow_build/5_5_eco_patched.odb
   close [open $changed_path w]
@@ -97,12 +115,15 @@ global_route -start_incremental
 # the incremental global route itself on a routed design.
 est::set_parasitics_src placement
 
-# Clock-pin slew first, so that the repairs below see the new leaves
+# Clock-pin slew and port register arrival first, so that the repairs
+# below see the new leaves
 lassign [mend_clock_slew eco_clock $clock_slew_bound $clock_slew_free $clock_leaf_limit $clock_near_limit] \
   clock_leaves clock_moved clock_buffers
 figure eco_clock_leaves_mended $clock_leaves
 figure eco_clock_registers_moved $clock_moved
 figure eco_clock_buffers $clock_buffers
+lassign [mend_port_arrival eco_port 1 $port_pins $port_mean $port_late_bound 15.0] port_edits port_placed
+figure eco_port_edits $port_edits
 
 # Slew and capacitance first, with a small margin on the extracted wires
 repair_design -slew_margin 5 -cap_margin 5

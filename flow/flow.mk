@@ -123,6 +123,7 @@ $(eval $(call stage,4_1_clock_tree,$(FLOW_BUILD)/3_3_detail_place.odb,clock_tree
 $(eval $(call stage,4_2_repair,$(FLOW_BUILD)/4_1_clock_tree.odb,repair))
 $(eval $(call stage,4_3_shift_hold,$(FLOW_BUILD)/4_2_repair.odb,shift_hold))
 $(eval $(call stage,4_4_clock_slew,$(FLOW_BUILD)/4_3_shift_hold.odb,clock_slew))
+$(FLOW_BUILD)/4_4_clock_slew.odb: flow/port_clock.tcl
 $(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/4_4_clock_slew.odb,global_route))
 $(eval $(call stage,5_2_antennas,$(FLOW_BUILD)/5_1_global_route.odb,antennas))
 
