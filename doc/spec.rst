@@ -604,6 +604,23 @@ under 50 ps and which then has at most 20; a register with no such leaf gets
 a new leaf buffer beside it, driven from its old buffer's input. The ECO on
 the routed layout does the same on the extracted wires.
 
+Sign-off holds every register on a port path within 5% of the period
+(44.4 ps) of their mean clock arrival. The tf_data registers stand along the
+north edge, 55 um from the nearest branch of the register tree, and their
+long leaves made them the latest port registers: 48.1 ps after the mean in
+run 18 and 58.8 ps in run 19. The same two stages therefore mend the port
+registers' arrival (``flow/port_clock.tcl``). A port register later than a
+bound moves to the nearest on-time leaf of its tree within 20 um. Where
+there is none, its leaf buffer is driven one level higher up if every
+register of the leaf then lands near the mean, or else the late registers
+get a leaf buffer of their own on the old leaf's input. An early port
+register costs as much as a late one, because its input path then needs
+hold delay that setup cannot spare, so a lift may land at most 10 ps
+(clock slew stage) or 15 ps (ECO) before the mean. The bound is 20 ps on the
+router's estimate and 30 ps on the extracted wires, since the estimate read
+the north edge's registers about 27 ps early in run 19 and the ECO sees the
+wires that sign-off reads.
+
 Repair before detailed routing works on the global router's estimate, which
 misjudges two kinds of hold endpoints. We measured every endpoint within 60 ps
 of a hold miss on run 10 twice, on a global route of the netlist that went

@@ -185,7 +185,15 @@ proc mend_port_arrival {prefix round pins mean late_bound lift_early} {
       }
     }
 
-    # A leaf of their own on the old leaf's input
+    # A leaf of their own on the old leaf's input, unless they are the
+    # whole leaf (run 21's clock slew stage gave two whole leaves a second
+    # buffer in its second round and left the first driving nothing)
+    if {[llength $group_pins] == [llength [register_clock_pins $leaf]]} {
+      figure ${prefix}_leaf_kept [format "round %d, %s, all %d registers at up to %+.1f ps, no lift lands within the bounds" \
+        $round [$leaf getName] [llength $group_pins] [expr {$latest - $mean}]]
+      incr edits -1
+      continue
+    }
     set sum_x 0
     set sum_y 0
     foreach iterm $group_pins {
