@@ -13,10 +13,10 @@
 # none, its old leaf buffer is driven one level higher up when every
 # register of that leaf then lands between the caller's early bound before
 # the mean and its late bound after it, the leaf's own delay taken as it
-# was. A port register that comes too early costs as much as a late one:
-# in run 20 a lift to -37 ps on this estimate read -50.6 ps at the next
-# stage, and the hold cells that its input path then took left setup at
-# -71.7 ps (tf_data[29] to u_transform_regs.word_valid_q). Otherwise the
+# was. A port register that comes early costs as much as a late one:
+# u_transform_regs.word_valid_q, clocked 49 ps before the mean, took hold
+# cells on its input path that left setup at -70.1 ps at global route in
+# run 21 (-76.5 ps in run 18, which the ECO closed). Otherwise the
 # late registers of the leaf get a leaf buffer of their own beside them on
 # the old leaf's input, which gained 12 ps for four tf_data registers on
 # run 19's estimate. New branches from the tree's upper levels came out 15
