@@ -225,13 +225,31 @@ so.
      - 15,387 um2 of cells (59.2%), die 32,361 um2
    * - 19
      - 975f9ed (run 18's RTL and synthesis, frozen outline)
-     - detailed routing when the session ended
-     - -2.2 (global route)
-     - not read
+     - sign-off: SIGNOFF FAIL (port skew 58.8 ps at SS)
+     - +5.7 (sign-off, SS)
+     - 0
+     - +1.4 ps at FF (sign-off)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 15,403 um2 of cells (59.5%), die 32,246 um2
+   * - 20
+     - 5c47200 (run 19's database up to the clock tree's repairs)
+     - detailed routing, stopped
+     - -71.7 (global route)
+     - -71.7
      - +5.0 ps at FF (global route)
-     - not read
+     - 0
      - not run
-     - die 32,246 um2, 52.1% at floorplan
+     - not read
+   * - 21
+     - 8749b42 (run 19's database up to the clock tree's repairs)
+     - see the record
+     - -70.1 (global route)
+     - -70.1
+     - +5.0 ps at FF (global route)
+     - 0
+     - see the record
+     - see the record
 
    * - 17
      - release 1.0 rebuilt at 3babf73 on a replaced machine; ECO stages
@@ -261,4 +279,6 @@ routed, repaired and signed off, with its failures), ``16-slice-crc.rst`` (run
 15's fixes, stopped at routing by shorts that only sign-off's check saw),
 ``17-slice-crc.rst`` (release 1.0 rebuilt, the ECO to its round check),
 ``18-repairs.rst`` (release 1.2's RTL through the release flow, its sign-off
-failures and the frozen outline).
+failures and the frozen outline), ``19-port-skew.rst`` (runs 19 to 21: the
+frozen outline, and the port registers' clock mended on the router's
+estimate and on the extracted wires).
