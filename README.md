@@ -14,40 +14,45 @@ slices at the corner of the workload set finish within 32,500 cycles, a
 held ring reset no longer puts the reset setup into effect at once,
 discarded prefetches no longer alias the serial of the running pass, and a
 setup that reaches the core in the latch cycle no longer tears the slice.
-Release 1.2 is not signed off. Its first build, run 18, gave **SIGNOFF
-FAIL**: 25 groups pass, among them setup and hold at every corner, the
-bench, equivalence, LVS, DRC and routing, and three fail: the die area
-goal, static IR drop at the staging SRAMs and the skew of the port
-registers. The floorplan had sized the die again from the larger netlist;
-it now keeps the outline frozen at RTL freeze, and run 19 on it has not
-finished. Release 1.0 (run 12, SIGNOFF PASS) stays the signed-off release,
-and `make signoff` at commit 8eb95d5 rebuilds it.
+Release 1.2 is not signed off. Its latest complete build, run 19 on the
+frozen outline, gave **SIGNOFF FAIL** on one check alone: the port
+registers' clock arrival (58.8 ps from their mean at SS against 44.4 ps).
+The other 27 groups pass, among them setup and hold at every corner, the
+static drop (2.97%, an estimate), the die area goal, the bench,
+equivalence, LVS, DRC and routing. The flow now mends the port registers'
+clock leaves on the router's estimate and again in the ECO on the
+extracted wires (`flow/port_clock.tcl`); run 21 is the first build with
+both and had not finished when these figures were written. Release 1.0
+(run 12, SIGNOFF PASS) stays the signed-off release, and `make signoff`
+at commit 8eb95d5 rebuilds it.
 
-Figures come from run 18, built from commit 56033bc and signed off from
-commit 36ef137 (same RTL; record [runs/18-repairs.rst](runs/18-repairs.rst),
-table in [runs/](runs/runs.rst)), except where a row names run 12.
+Figures come from run 19, built and signed off at commit 975f9ed from run
+18's synthesis of the same RTL (record
+[runs/19-port-skew.rst](runs/19-port-skew.rst), table in
+[runs/](runs/runs.rst)), except where a row names another run. The picture
+is run 18's; run 19's die is 7 sites narrower and one row lower.
 
 | target (the specification's) | measured | from |
 |---|---|---|
-| core clock 888 ps at SS, setup | met: WNS +10.1 ps at SS, TT +98.1 ps, FF +141.7 ps | run 18, sign-off |
-| hold at every corner (8 ps of uncertainty) | met: +7.1 ps at FF, +18.7 ps at TT, +33.2 ps at SS | run 18, sign-off |
-| ring clock 10 ns, asynchronous | met with over 4.9 ns of margin | run 18, sign-off |
-| modes func and shift | both timed at SS, TT and FF; shift setup +4.91 ns, shift hold +7.1 ps at FF | run 18, sign-off |
-| full scan and clock gating | 18,004 scan flops in 8 chains (7 x 2,457 or 2,458 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the final netlist | run 18, own check |
-| port budgets (445, 355, 490, 4000 ps) | in the SDC with `at_mean_arrival`; **missed**: a port register 48.1 ps from the mean clock arrival at SS against 44.4 ps (8 of 551 over; release 1.0: 34.5 ps) | run 18, sign-off |
-| outline 1.5:1, 52% starting utilization | **missed** in run 18: die 220.320 x 146.880 um (32,361 um2) against the frozen 219.942 x 146.610 (32,246 um2); 51.9% at floorplan, 59.2% final. The floorplan now keeps the frozen outline (52.1%) | run 18; run 19 did not finish |
-| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI and on the routed layout | run 18, own check |
-| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,442 tracks (33.5%), no signal wire in a band | run 18, own check |
-| M1 to M7 signals, M8 and M9 power | signal wires on M2 to M7, zero router violations; grid to M9 | run 18, sign-off |
-| Vt mix: SLVT at most 25%, RVT at least 35% | SLVT 0.6%, LVT 4.8%, RVT 94.7% after leakage recovery | run 18, own check |
-| leakage at TT, first closed and final database | not run on run 18; release 1.0: cell leakage 125.4 to 27.0 uW (with the SRAMs 1,414.4 to 1,316.0 uW, estimate) | run 12, `make leakage-report` |
-| static IR drop within 3% per rail | **missed**: 3.17% on VDD and 3.18% on VSS at the staging SRAMs (estimate: each SRAM counts 8.2 mW); release 1.0: 2.96% | run 18, sign-off |
-| power | 119.1 mW on the workload at TT (estimate, typical-only SRAM views) | run 18, sign-off |
-| slice within 32,500 cycles on the workload set | 31,190 at the planned read latency of 128 cycles, the corner of the set with sets sent ahead and kept included | run 18, sign-off's bench |
-| slice start to first filtered pixel at most 26 cycles | 25 | run 18, sign-off's bench |
-| about 50,000 cells (limit file: 100,000, the corrected plan) | 93,920 synthesized, 18,008 flops, 13,281.4 um2 of cells; by unit in the specification (Physical design, Size by unit) | run 18's synthesis |
-| sign-off | **SIGNOFF FAIL**: 25 groups pass, ir, clocks (port skew) and goals (die area) fail; coverage 99.5% of lines, 98.8% of branches; mutants 90%, control 95% | run 18 |
-| project's own clock budget: every register within 5% of the period of the mean arrival | misses: 95.2 ps from the mean at SS (81.5 at TT, 74.0 at FF) against 44.4 ps; release 1.0: 66.5 ps after three attempts; not a target of the specification | run 18, own clock report |
+| core clock 888 ps at SS, setup | met: WNS +5.7 ps at SS, TT +81.0 ps, FF +121.2 ps | run 19, sign-off |
+| hold at every corner (8 ps of uncertainty) | met: +1.4 ps at FF, +6.6 ps at TT, +5.8 ps at SS | run 19, sign-off |
+| ring clock 10 ns, asynchronous | met with over 4.9 ns of margin | run 19, sign-off |
+| modes func and shift | both timed at SS, TT and FF; shift setup +5.06 ns, shift hold +1.4 ps at FF | run 19, sign-off |
+| full scan and clock gating | 18,004 scan flops in 8 chains (7 x 2,457 or 2,458 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the final netlist | run 19, own check |
+| port budgets (445, 355, 490, 4000 ps) | in the SDC with `at_mean_arrival`; **missed**: the tf_data registers up to 58.8 ps from the port registers' mean clock arrival at SS against 44.4 ps (12 of 550 over; 45.7 ps at TT; release 1.0: 34.5 ps) | run 19, sign-off |
+| outline 1.5:1, 52% starting utilization | met: die 219.942 x 146.610 um (32,246 um2, the frozen outline), 52.1% at floorplan, 59.5% final | run 19 |
+| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI and on the routed layout | run 19, own check |
+| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,442 tracks (33.5%), no signal wire in a band | run 19, own check |
+| M1 to M7 signals, M8 and M9 power | signal wires on M2 to M7, zero router violations; grid to M9 | run 19, sign-off |
+| Vt mix: SLVT at most 25%, RVT at least 35% | met: SLVT 8.1%, LVT 25.1%, RVT 66.9% after leakage recovery, whose first round was taken back whole (run 18: RVT 94.7%) | run 19, own check |
+| leakage at TT, first closed and final database | not run on release 1.2; release 1.0: cell leakage 125.4 to 27.0 uW (with the SRAMs 1,414.4 to 1,316.0 uW, estimate) | run 12, `make leakage-report` |
+| static IR drop within 3% per rail | met: 2.96% on VDD and 2.97% on VSS at the staging SRAMs (estimate: each SRAM counts 8.2 mW) | run 19, sign-off |
+| power | 120.3 mW on the workload at TT (estimate, typical-only SRAM views) | run 19, sign-off |
+| slice within 32,500 cycles on the workload set | 31,190 at the planned read latency of 128 cycles, the corner of the set with sets sent ahead and kept included | run 19, sign-off's bench |
+| slice start to first filtered pixel at most 26 cycles | 25 | run 19, sign-off's bench |
+| about 50,000 cells (limit file: 100,000, the corrected plan) | 93,920 synthesized, 18,008 flops, 13,281.4 um2 of cells; by unit in the specification (Physical design, Size by unit) | run 18's synthesis, which run 19 took |
+| sign-off | **SIGNOFF FAIL**: 27 groups pass, clocks (port skew at SS and TT) fails; coverage 99.5% of lines, 98.8% of branches; mutants 90%, control 95% | run 19 |
+| project's own clock budget: every register within 5% of the period of the mean arrival | misses: 105.8 ps from the mean at SS (89.3 at TT, 80.5 at FF) against 44.4 ps; release 1.0: 66.5 ps after three attempts; not a target of the specification | run 19, own clock report |
 
 ## Release 1.2 (in progress)
 
@@ -64,11 +69,30 @@ table in [runs/](runs/runs.rst)), except where a row names run 12.
   checks: SIGNOFF FAIL on the three items above, which stand in
   `signoff/pending`; `runs/signoff.csv` keeps release 1.0's record.
 - Fix: `flow/floorplan.tcl` keeps the frozen outline (commit 975f9ed),
-  which gives release 1.0's die and grid again. Run 19 started on it from
-  run 18's synthesis; it is not finished, so the drop and the port skew on
-  the frozen outline are not known. `signoff run --release` has not run.
-- CI: `.ci/run` on a clean clone of commit f15127a with an empty home
-  folder passed in 13.4 minutes (9 of 9 steps).
+  which gives release 1.0's die and grid again. Run 19 (975f9ed, from run
+  18's synthesis; sign-off and own checks at 975f9ed) passes the die area
+  goal and the drop, and fails only the port registers' clock arrival:
+  the tf_data registers along the north edge hang on long leaves below a
+  slow branch of the register tree, and the router's estimate reads them
+  about 27 ps earlier than the extracted wires do.
+- Fix: `flow/port_clock.tcl` (commits 5c47200, 8749b42 and 1994af4) moves
+  late port registers to an on-time leaf nearby, drives their leaf one
+  level higher up, or gives them a leaf of their own, in the clock slew
+  stage on the router's estimate and in the ECO on the extracted wires
+  (specification, Physical design). On run 19's routed database the ECO's step
+  lifted five leaves of tf_data registers from +44 to +64 ps to about -8 to
+  +12 ps on its estimate, and the ECO's repair still closed at +7.0 ps
+  setup and +3.0 ps hold on its estimate (that session alone, not routed
+  or extracted). Run 20 (5c47200) was stopped on a wrong
+  diagnosis. Run 21 (8749b42, from run 19's database up to the tree's
+  repairs) is the first build with both steps; its clock slew stage also
+  left two unloaded leaf buffers, which 1994af4 no longer makes. Its state
+  is in the run record.
+- `signoff run --release` has not run on release 1.2, and
+  `runs/signoff.csv` keeps release 1.0's record.
+- CI: `.ci/run` on a clean clone of commit 1994af4 with an empty home
+  folder passed in 20.6 minutes (9 of 9 steps), beside run 21's detailed
+  routing.
 
 ## Release 1.0
 
@@ -235,14 +259,17 @@ routing takes 12 threads and more than 30 GB of memory.
 
 ## Open
 
-- Release 1.2 is not signed off. Run 18 failed sign-off on the die area
-  goal (32,361 um2 against 32,246, fixed in the floorplan since), on static
-  IR drop at the staging SRAMs (3.17% and 3.18% against 3%, release 1.0
-  2.96%) and on port register skew (48.1 ps against 44.4, release 1.0
-  34.5 ps). Run 19 on the frozen outline must show whether the drop and
-  the skew return to release 1.0's; if the port skew still misses, the
-  port registers' clock leaves need steering. These three stand in
-  `signoff/pending` with run 18's figures.
+- Release 1.2 is not signed off. Run 19 fails sign-off on the port
+  registers' clock arrival alone (58.8 ps at SS and 45.7 ps at TT against
+  44.4 ps; `signoff/pending`). Run 21, with the port register mend on the
+  estimate and in the ECO, must show whether it closes; it carries two
+  leaf buffers that drive nothing, which the flow at 1994af4 no longer
+  makes, so a passing run 21 is a build of 8749b42 and `make signoff` at
+  the head of main builds a database that has not been judged.
+- Leakage recovery on run 19 took back its whole first round (27,651
+  cells after six passes with slew, capacitance and timing misses), and
+  the final Vt mix has 66.9% RVT against run 18's 94.7%; the targets hold,
+  but the stage gave away most of its saving. The cause is not found.
 - Release 1.1: its layout is deferred (above). No database of it has
   passed sign-off's routing check: run 15 failed it on held wires over new
   cells, run 16 on six shorts of held nets to new wires that the router
@@ -255,10 +282,8 @@ routing takes 12 threads and more than 30 GB of memory.
   reset's release (u_status_cdc's copy after ring_rst_n). Sign-off's bench
   build keeps the hardware order, and in hardware it is a hold path that
   static timing covers; the verification notes give the probe.
-- CI: a clean clone of commit f15127a passed `.ci/run` with an empty home
-  folder in 13.4 minutes (9 of 9 steps), beside run 19's global routing.
-- Clock tree: registers reach 95.2 ps from the mean arrival at SS on run
-  18's routed layout and 66.5 ps on run 12's (56.8 at TT, 51.3 at FF; run 11: 65.1 at SS) against the project's own
+- Clock tree: registers reach 105.8 ps from the mean arrival at SS on run
+  19's routed layout (run 18: 95.2) and 66.5 ps on run 12's (56.8 at TT, 51.3 at FF; run 11: 65.1 at SS) against the project's own
   budget of 44.4 ps. Three attempts missed: repeaters for split leaf
   buffers, copies of the scattered clock gates and trimming the tree
   builder's delay buffers (runs/10-clock-slew.rst, runs/11-hold-margins.rst).
