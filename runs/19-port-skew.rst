@@ -50,7 +50,13 @@ The own checks on run 19: the four-state reset check and scan shift through
 all 8 chains pass. Vt mix SLVT 8.1%, LVT 25.1%, RVT 66.9% passes the
 specification's limits, but the leakage stage took back its whole first
 round (27,651 cells after six passes with misses), so far fewer cells moved
-to RVT than in run 18 (94.7%). Utilization 59.5% passes. The clock report
+to RVT than in run 18 (94.7%). The log shows why the round was lost. Its
+first pass found 262 slew or capacitance misses and took back the cells on
+those nets. Its second found one output, rd_rready, at 8.69 ps against its
+starting 8.75 ps with no swapped cell near its path, and the stage then
+took back the path's whole fan-in cone. rd_rready leaves the core reset
+synchronizer, so its slack follows the clock arrival at that register, and
+the cone reached far beyond the path. Utilization 59.5% passes. The clock report
 misses the own budget at 105.8 ps from the mean at SS (89.3 at TT, 80.5 at
 FF).
 
