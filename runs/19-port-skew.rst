@@ -96,3 +96,53 @@ stage moved 6 registers and gave 4 groups leaves of their own (latest
 buffer and left the first two buffers driving nothing. Commit 1994af4
 keeps such a leaf instead; run 21 carries the two unloaded buffers
 (port_clock_leaf_1 and port_clock_leaf_2).
+
+Run 21 went on through detailed routing (0 violations) and the later
+stages. Its ECO read the port registers on the extracted wires with the
+latest at +43.7 ps against their mean (u_transform_regs.word_value_q[4]
+to [8], on the two second-round leaves), lifted those two leaves one level
+to about -11 and -13 ps, and repaired to +13.3 ps setup and +3.1 ps hold
+on its estimate (105 nets rerouted, 0 router violations, no untouched net
+changed). Leakage recovery kept its first round this time (27,451 cells).
+
+.. code-block:: text
+
+   5_1_global_route  flow: wns_ps -70.1  flow: hold_wns_ps 5.0
+   5_5_eco           flow: routed_wns_ps -33.7 flow: routed_hold_wns_ps -4.1
+                     flow: routed_port_registers 536, mean arrival 395.3 ps, latest +43.7 ps, earliest -14.5 ps
+                     flow: repaired_wns_ps 13.3 flow: repaired_hold_wns_ps 3.1
+   final             flow: wns_ps 10.6  flow: hold_wns_ps 3.2  flow: utilization_pct 59.5
+
+   PASS  clocks  port_skew/func/SS/clk: 0.030541 ns (at most 0.0444), u_transform_regs.word_value_q[3]$_DFF_P_/CLK
+                 at 0.4031, mean 0.3725; 0 of 550 port registers over
+   PASS  ir      drop/VDD: 2.9604 %, drop/VSS: 2.9666 % (at most 3) at u_writer.g_stage[1].u_sram.u_macro
+   figures: die_area_um2=32246 cell_area_um2=15413 power_mw=119.20 setup_slack_ns=0.01064 hold_slack_ns=0.003225
+
+=================================  ==============  ==============  ==============
+figure                             run 18          run 19          run 21
+=================================  ==============  ==============  ==============
+port register skew at SS           48.1 ps         58.8 ps         30.5 ps
+port register skew at TT, FF       under 44.4      45.7, under     22.9, 19.6 ps
+setup WNS at SS                    +10.1 ps        +5.7 ps         +10.6 ps
+hold WNS at FF                     +7.1 ps         +1.4 ps         +3.2 ps
+static IR drop (estimate)          3.18%           2.97%           2.97%
+die                                32,361 um2      32,246 um2      32,246 um2
+Vt mix, RVT share                  94.7%           66.9%           94.9%
+own clock spread at SS             95.2 ps         105.8 ps        77.5 ps
+=================================  ==============  ==============  ==============
+
+The first sign-off of run 21 (from commit 46884a3, whose pending list still
+held the port skew row) failed on one item alone: nothing failed under
+that row any more, and sign-off asks for its removal. The row was removed
+and sign-off was run again from the same build: **SIGNOFF PASS**, 28
+groups (not applicable: frozen, antenna, rebuilt, levels, faults, record),
+with its 15 figures recorded in ``runs/signoff.csv``. The own checks on run 21: the four-state reset check, scan shift
+through all 8 chains, Vt mix (SLVT 0.5%, LVT 4.6%, RVT 94.9%), utilization
+(59.5%) and the floorplan check pass. The clock report misses the own
+budget at 77.5 ps from the mean at SS (63.8 at TT, 62.1 at FF).
+
+Run 21's database carries the two leaf buffers of its clock slew stage
+that drive nothing (port_clock_leaf_1 and port_clock_leaf_2). Sign-off's
+structure check passes with them. The flow at commit 1994af4 no longer
+makes them, and no run has built that commit yet.
+

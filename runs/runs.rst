@@ -242,14 +242,15 @@ so.
      - not run
      - not read
    * - 21
-     - 8749b42 (run 19's database up to the clock tree's repairs)
-     - see the record
-     - -70.1 (global route)
-     - -70.1
-     - +5.0 ps at FF (global route)
+     - 8749b42 (run 19's database up to the clock tree's repairs), sign-off
+       from 46884a3 and its successor
+     - sign-off: SIGNOFF PASS (port skew 30.5 ps at SS)
+     - +10.6 (sign-off, SS)
      - 0
-     - see the record
-     - see the record
+     - +3.2 ps at FF (sign-off)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 15,413 um2 of cells (59.5%), die 32,246 um2
 
    * - 17
      - release 1.0 rebuilt at 3babf73 on a replaced machine; ECO stages

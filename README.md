@@ -14,45 +14,43 @@ slices at the corner of the workload set finish within 32,500 cycles, a
 held ring reset no longer puts the reset setup into effect at once,
 discarded prefetches no longer alias the serial of the running pass, and a
 setup that reaches the core in the latch cycle no longer tears the slice.
-Release 1.2 is not signed off. Its latest complete build, run 19 on the
-frozen outline, gave **SIGNOFF FAIL** on one check alone: the port
-registers' clock arrival (58.8 ps from their mean at SS against 44.4 ps).
-The other 27 groups pass, among them setup and hold at every corner, the
-static drop (2.97%, an estimate), the die area goal, the bench,
-equivalence, LVS, DRC and routing. The flow now mends the port registers'
-clock leaves on the router's estimate and again in the ECO on the
-extracted wires (`flow/port_clock.tcl`); run 21 is the first build with
-both and had not finished when these figures were written. Release 1.0
-(run 12, SIGNOFF PASS) stays the signed-off release, and `make signoff`
-at commit 8eb95d5 rebuilds it.
+Release 1.2's build is run 21: release 1.0's flow with the frozen outline
+and a mend of the port registers' clock leaves (`flow/port_clock.tcl`), on
+the router's estimate and again in the ECO on the extracted wires. Its
+sign-off verdict is given under Release 1.2 below. Run 19 before it passed
+every group but the port registers' clock arrival (58.8 ps against
+44.4 ps); run 21 reads 30.5 ps. Release 1.0 (run 12, SIGNOFF PASS) stays
+buildable, and `make signoff` at commit 8eb95d5 rebuilds it.
 
-Figures come from run 19, built and signed off at commit 975f9ed from run
-18's synthesis of the same RTL (record
-[runs/19-port-skew.rst](runs/19-port-skew.rst), table in
-[runs/](runs/runs.rst)), except where a row names another run. The picture
-is run 18's; run 19's die is 7 sites narrower and one row lower.
+Figures come from run 21, built at commit 8749b42 from run 19's database up
+to the clock tree's repairs (which in turn took run 18's synthesis of the
+same RTL), and signed off from commit 46884a3 and its successor (same RTL,
+bench and constraints; record [runs/19-port-skew.rst](runs/19-port-skew.rst),
+table in [runs/](runs/runs.rst)), except where a row names another run.
+The picture is run 18's; run 21's die is 7 sites narrower and one row
+lower.
 
 | target (the specification's) | measured | from |
 |---|---|---|
-| core clock 888 ps at SS, setup | met: WNS +5.7 ps at SS, TT +81.0 ps, FF +121.2 ps | run 19, sign-off |
-| hold at every corner (8 ps of uncertainty) | met: +1.4 ps at FF, +6.6 ps at TT, +5.8 ps at SS | run 19, sign-off |
-| ring clock 10 ns, asynchronous | met with over 4.9 ns of margin | run 19, sign-off |
-| modes func and shift | both timed at SS, TT and FF; shift setup +5.06 ns, shift hold +1.4 ps at FF | run 19, sign-off |
-| full scan and clock gating | 18,004 scan flops in 8 chains (7 x 2,457 or 2,458 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the final netlist | run 19, own check |
-| port budgets (445, 355, 490, 4000 ps) | in the SDC with `at_mean_arrival`; **missed**: the tf_data registers up to 58.8 ps from the port registers' mean clock arrival at SS against 44.4 ps (12 of 550 over; 45.7 ps at TT; release 1.0: 34.5 ps) | run 19, sign-off |
-| outline 1.5:1, 52% starting utilization | met: die 219.942 x 146.610 um (32,246 um2, the frozen outline), 52.1% at floorplan, 59.5% final | run 19 |
-| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI and on the routed layout | run 19, own check |
-| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,442 tracks (33.5%), no signal wire in a band | run 19, own check |
-| M1 to M7 signals, M8 and M9 power | signal wires on M2 to M7, zero router violations; grid to M9 | run 19, sign-off |
-| Vt mix: SLVT at most 25%, RVT at least 35% | met: SLVT 8.1%, LVT 25.1%, RVT 66.9% after leakage recovery, whose first round was taken back whole (run 18: RVT 94.7%) | run 19, own check |
+| core clock 888 ps at SS, setup | met: WNS +10.6 ps at SS, TT +97.9 ps, FF +141.8 ps | run 21, sign-off |
+| hold at every corner (8 ps of uncertainty) | met: +3.2 ps at FF, +16.9 ps at TT, +28.9 ps at SS | run 21, sign-off |
+| ring clock 10 ns, asynchronous | met with over 4.8 ns of margin | run 21, sign-off |
+| modes func and shift | both timed at SS, TT and FF; shift setup +4.88 ns, shift hold +3.2 ps at FF | run 21, sign-off |
+| full scan and clock gating | 18,004 scan flops in 8 chains (7 x 2,457 or 2,458 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the final netlist | run 21, own check |
+| port budgets (445, 355, 490, 4000 ps) | met: in the SDC with `at_mean_arrival`; port registers within 30.5 ps of their mean clock arrival at SS (22.9 at TT, 19.6 at FF) against 44.4 ps (run 19: 58.8 ps) | run 21, sign-off |
+| outline 1.5:1, 52% starting utilization | met: die 219.942 x 146.610 um (32,246 um2, the frozen outline), 52.1% at floorplan, 59.5% final | run 21 |
+| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI and on the routed layout | run 21, own check |
+| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,442 tracks (33.5%), no signal wire in a band | run 21, own check |
+| M1 to M7 signals, M8 and M9 power | signal wires on M2 to M7, zero router violations; grid to M9 | run 21, sign-off |
+| Vt mix: SLVT at most 25%, RVT at least 35% | met: SLVT 0.5%, LVT 4.6%, RVT 94.9% after leakage recovery | run 21, own check |
 | leakage at TT, first closed and final database | not run on release 1.2; release 1.0: cell leakage 125.4 to 27.0 uW (with the SRAMs 1,414.4 to 1,316.0 uW, estimate) | run 12, `make leakage-report` |
-| static IR drop within 3% per rail | met: 2.96% on VDD and 2.97% on VSS at the staging SRAMs (estimate: each SRAM counts 8.2 mW) | run 19, sign-off |
-| power | 120.3 mW on the workload at TT (estimate, typical-only SRAM views) | run 19, sign-off |
-| slice within 32,500 cycles on the workload set | 31,190 at the planned read latency of 128 cycles, the corner of the set with sets sent ahead and kept included | run 19, sign-off's bench |
-| slice start to first filtered pixel at most 26 cycles | 25 | run 19, sign-off's bench |
-| about 50,000 cells (limit file: 100,000, the corrected plan) | 93,920 synthesized, 18,008 flops, 13,281.4 um2 of cells; by unit in the specification (Physical design, Size by unit) | run 18's synthesis, which run 19 took |
-| sign-off | **SIGNOFF FAIL**: 27 groups pass, clocks (port skew at SS and TT) fails; coverage 99.5% of lines, 98.8% of branches; mutants 90%, control 95% | run 19 |
-| project's own clock budget: every register within 5% of the period of the mean arrival | misses: 105.8 ps from the mean at SS (89.3 at TT, 80.5 at FF) against 44.4 ps; release 1.0: 66.5 ps after three attempts; not a target of the specification | run 19, own clock report |
+| static IR drop within 3% per rail | met: 2.96% on VDD and 2.97% on VSS at the staging SRAMs (estimate: each SRAM counts 8.2 mW) | run 21, sign-off |
+| power | 119.2 mW on the workload at TT (estimate, typical-only SRAM views) | run 21, sign-off |
+| slice within 32,500 cycles on the workload set | 31,190 at the planned read latency of 128 cycles, the corner of the set with sets sent ahead and kept included | run 21, sign-off's bench |
+| slice start to first filtered pixel at most 26 cycles | 25 | run 21, sign-off's bench |
+| about 50,000 cells (limit file: 100,000, the corrected plan) | 93,920 synthesized, 18,008 flops, 13,281.4 um2 of cells; by unit in the specification (Physical design, Size by unit) | run 18's synthesis, which runs 19 and 21 took |
+| sign-off | see Release 1.2 below; coverage 99.5% of lines, 98.8% of branches; mutants 90%, control 95% | run 21 |
+| project's own clock budget: every register within 5% of the period of the mean arrival | misses: 77.5 ps from the mean at SS (63.8 at TT, 62.1 at FF) against 44.4 ps; release 1.0: 66.5 ps after three attempts; not a target of the specification | run 21, own clock report |
 
 ## Release 1.2 (in progress)
 
@@ -88,8 +86,15 @@ is run 18's; run 19's die is 7 sites narrower and one row lower.
   repairs) is the first build with both steps; its clock slew stage also
   left two unloaded leaf buffers, which 1994af4 no longer makes. Its state
   is in the run record.
-- `signoff run --release` has not run on release 1.2, and
-  `runs/signoff.csv` keeps release 1.0's record.
+- Run 21 (record above): port registers within 30.5 ps at SS, setup
+  +10.6 ps, hold +3.2 ps, drop 2.97%, die 32,246 um2. Sign-off from
+  commit 46884a3 failed on one item alone, the pending row of the port
+  skew under which nothing failed any more; with the row removed, sign-off
+  from the same build gave **SIGNOFF PASS** (28 groups; not applicable: frozen, antenna, rebuilt, levels, faults, record). Own checks pass except the clock
+  report (77.5 ps against the project's own 44.4 ps, `signoff/pending`).
+- Not done: `make signoff` from a clean checkout of the head of main,
+  whose flow no longer makes run 21's two unloaded leaf buffers, and
+  `signoff run --release`; `runs/signoff.csv` now holds run 21's record from that sign-off (`--record`).
 - CI: `.ci/run` on a clean clone of commit 1994af4 with an empty home
   folder passed in 20.6 minutes (9 of 9 steps), beside run 21's detailed
   routing.
@@ -259,17 +264,17 @@ routing takes 12 threads and more than 30 GB of memory.
 
 ## Open
 
-- Release 1.2 is not signed off. Run 19 fails sign-off on the port
-  registers' clock arrival alone (58.8 ps at SS and 45.7 ps at TT against
-  44.4 ps; `signoff/pending`). Run 21, with the port register mend on the
-  estimate and in the ECO, must show whether it closes; it carries two
-  leaf buffers that drive nothing, which the flow at 1994af4 no longer
-  makes, so a passing run 21 is a build of 8749b42 and `make signoff` at
-  the head of main builds a database that has not been judged.
+- Release 1.2: run 21's sign-off gave **SIGNOFF PASS** (28 groups; not applicable: frozen, antenna, rebuilt, levels, faults, record), but no clean
+  `make signoff` of the head of main and no `signoff run --release` has
+  run on it. Run 21 is a build of commit 8749b42 and carries two clock
+  leaf buffers that drive nothing; the flow at 1994af4 no longer makes
+  them, so the head of main builds a database that has not been judged.
 - Leakage recovery on run 19 took back its whole first round (27,651
-  cells after six passes with slew, capacitance and timing misses), and
-  the final Vt mix has 66.9% RVT against run 18's 94.7%; the targets hold,
-  but the stage gave away most of its saving. The cause is not found.
+  cells): after slew and capacitance misses, one output (rd_rready, behind
+  the core reset synchronizer) read 0.06 ps under its starting slack with
+  no swapped cell near its path, and the stage took back that path's whole
+  fan-in cone. Run 19 ended at 66.9% RVT against run 18's 94.7%; run 21
+  kept its first round (94.9%). The stage's fallback is unchanged.
 - Release 1.1: its layout is deferred (above). No database of it has
   passed sign-off's routing check: run 15 failed it on held wires over new
   cells, run 16 on six shorts of held nets to new wires that the router
