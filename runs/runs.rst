@@ -251,6 +251,16 @@ so.
      - 0
      - 0 (router); DRC and LVS pass
      - 15,413 um2 of cells (59.5%), die 32,246 um2
+   * - 22
+     - 9072e13, ``make -j2 signoff`` from a clean checkout on a replaced
+       machine
+     - sign-off: SIGNOFF PASS, and ``--release`` SIGNOFF PASS (release 1.2)
+     - +7.7 (sign-off, SS)
+     - 0
+     - +4.0 ps at FF (sign-off)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 15,406 um2 of cells (59.5%), die 32,246 um2
 
    * - 17
      - release 1.0 rebuilt at 3babf73 on a replaced machine; ECO stages
@@ -282,4 +292,5 @@ routed, repaired and signed off, with its failures), ``16-slice-crc.rst`` (run
 ``18-repairs.rst`` (release 1.2's RTL through the release flow, its sign-off
 failures and the frozen outline), ``19-port-skew.rst`` (runs 19 to 21: the
 frozen outline, and the port registers' clock mended on the router's
-estimate and on the extracted wires).
+estimate and on the extracted wires), ``22-release.rst`` (release 1.2, ``make
+signoff`` from a clean checkout).
