@@ -7,16 +7,13 @@ ASAP7, with its ten register-file SRAM macros inside. It runs its core on clk at
 10 ns, and it takes its supply on M9. What the ports do is in the Moonfish-LSR
 interface, and the function behind them in the Moonfish-LSR specification.
 
-Run 12 (record "Run 12: release 1.0, make signoff from a clean checkout") is
-the release build: ``make signoff`` from a clean checkout at commit 7bb8a42,
-SIGNOFF PASS. Its views were built by that run and read back: the LEF is
-219.942 x 146.610 um with 624 pins and the 12 M7 bands open, the func SDC
-reads setup +5.7 ps and hold +22.4 ps at SS, and the SS and FF models lie
-within 7.5 and 7.9 ps of the block's own port timing (rd_rready, output
-fall). Other figures below come from run 10 (record "Run 10: the clock slew
-stage", sign-off at commit ea4f6f1) unless they name run 11 or run 12; run
-12 has the same placement and routed wires as run 11, and differs from it
-only by the ECO's cells and Vt swaps.
+These notes describe release 1.2. Its release build is run 22 (record "Run
+22: release 1.2, make signoff from a clean checkout"): ``make signoff`` from
+a clean checkout at commit 9072e13, SIGNOFF PASS, and ``signoff run
+--release`` on the same build, SIGNOFF PASS. Its views were built by that
+run and read back, and the figures below come from it. Release 1.0 (run 12)
+has the same outline, pins, M7 bands and supply pins, so a floorplan built
+on its LEF stays valid.
 
 Hand-off views
 --------------
@@ -28,17 +25,17 @@ input. The views are not committed, since the makefile rebuilds them from the
 final database.
 
 ==========================  ====================  ==============================================
-view                        read back in          result on run 10
+view                        read back in          result on run 22
 ==========================  ====================  ==============================================
 ``moonfish_lsr.gds``        sign-off's DRC, LVS   both pass
 ``moonfish_lsr.lef``        OpenROAD              size equal to the die, all 624 pins with the
                                                   layout's shapes, the 12 M7 bands open
-``moonfish_lsr_func.sdc``   OpenSTA               no warning on the netlist, setup +12.1 ps at
-                                                  SS (the final stage's own figure)
-``moonfish_lsr_shift.sdc``  OpenSTA               no warning, shift setup +5,069 ps at SS
+``moonfish_lsr_func.sdc``   OpenSTA               no warning on the netlist, setup +7.7 ps and
+                                                  hold +27.8 ps at SS (the final stage's figures)
+``moonfish_lsr_shift.sdc``  OpenSTA               no warning, shift setup +4,877.5 ps at SS
 ``moonfish_lsr_ss.lib``     OpenSTA               1,760 figures within the limits (see Timing
-                                                  models), worst 7.6 ps at rd_rready
-``moonfish_lsr_ff.lib``     OpenSTA               1,760 figures within the limits, worst 8.0 ps
+                                                  models), worst 9.1 ps at rd_rready
+``moonfish_lsr_ff.lib``     OpenSTA               1,760 figures within the limits, worst 9.5 ps
                                                   at rd_rready
 ``moonfish_lsr.v``          OpenSTA               linked and timed in the SDC and Liberty checks
 ``moonfish_lsr_ss.spef``,   OpenSTA               read with the netlist in the checks above
@@ -96,9 +93,9 @@ The supply pins are on M9: 12 VDD and 12 VSS straps, each 1.6 um wide and
 running from y = 2.151 to 144.459 um, every 18.304 um from x = 6.560 um (VDD)
 and x = 3.360 um (VSS). The block spends 3% of the supply per rail on static IR
 drop from these pins to its cells, so the SoC grid must bring the supply to the
-M9 pins within the rest of the chip's budget. Run 10 measured 2.95% on VDD and
-on VSS (estimate, since sign-off counts each register file at 8.2 mW from its
-typical-only view).
+M9 pins within the rest of the chip's budget. Run 22 measured 2.96% on VDD and
+2.97% on VSS (estimate, since sign-off counts each register file at 8.2 mW from
+its typical-only view).
 
 Clocks and resets
 -----------------
@@ -112,9 +109,9 @@ ring_clk   10,000     10,000      300 / 8
 
 The two clocks are asynchronous to each other. The block crosses between them
 internally through handshakes with two-flop synchronizers, so the SoC needs no
-relation between them. At SS the registers' clock arrives about 375 ps after
-the clk pin (sign-off's clock latency), and the port registers lie within 34 ps
-of their mean arrival.
+relation between them. At SS the registers' clock arrives 337 to 472 ps after
+the clk pin (398 ps on average), and the port registers lie within 36.3 ps of
+their own mean arrival of 372 ps.
 
 ring_clk must run while slices run, and its period must not exceed 3.4 us.
 Each slice's status snapshot crosses to the ring by a four-phase handshake,
@@ -164,20 +161,21 @@ Scan
 =====  ========  ======  ==============================
 chain  clock     flops   ports
 =====  ========  ======  ==============================
-0      clk       2,443   scan_in[0], scan_out[0]
-1, 2   clk       2,443   scan_in[1:2], scan_out[1:2]
-3      clk       2,444   scan_in[3], scan_out[3]
-4, 5   clk       2,443   scan_in[4:5], scan_out[4:5]
-6      clk       2,444   scan_in[6], scan_out[6]
+0      clk       2,457   scan_in[0], scan_out[0]
+1      clk       2,458   scan_in[1], scan_out[1]
+2      clk       2,457   scan_in[2], scan_out[2]
+3      clk       2,458   scan_in[3], scan_out[3]
+4      clk       2,457   scan_in[4], scan_out[4]
+5, 6   clk       2,458   scan_in[5:6], scan_out[5:6]
 7      ring_clk  801     scan_in[7], scan_out[7]
 =====  ========  ======  ==============================
 
-The eight chains hold 17,904 scan flops, with the ports on the south edge. In
+The eight chains hold 18,004 scan flops, with the ports on the south edge. In
 shift mode scan_en and test_mode are 1 and both clocks run at 10 ns. test_mode
 opens every clock gate and takes the reset synchronizers' outputs from the reset
 ports directly, so rst_n and ring_rst_n reset the block at once during test.
 The four synchronizer flops have no scan twin and are not on a chain. In func
-mode scan_en and test_mode must be held at 0. Run 10's scan shift simulation on
+mode scan_en and test_mode must be held at 0. Run 22's scan shift simulation on
 the final netlist passes through every chain.
 
 Port budgets
@@ -228,8 +226,8 @@ and outputs within 10 ps.
 ======  =======  ===============  ================================
 corner  figures  worst at inputs  worst at outputs
 ======  =======  ===============  ================================
-SS      1,760    0.0 ps           7.6 ps (rd_rready), model early
-FF      1,760    0.0 ps           8.0 ps (rd_rready), model early
+SS      1,760    0.0 ps           9.1 ps (rd_rready), model early
+FF      1,760    0.0 ps           9.5 ps (rd_rready), model early
 ======  =======  ===============  ================================
 
 What the models give at the pins, in ps against the clock edge at the block's
@@ -240,26 +238,26 @@ derates.
 =============  ============  ==========  ================  ===============
 ports          setup time    hold time   clock to output   earliest change
 =============  ============  ==========  ================  ===============
-AXI read       -171 to -8    105 to 156  464 to 674        254 to 388
-AXI write      -194 to 40    123 to 156  424 to 699        222 to 297
-host           -188 to -26   108 to 173  601 (tf_ready)    247
-ring           60 to 290     47 to 86    741 to 823        218 to 242
-scan and test  -184 to -83   96 to 151   377 to 579        202 to 317
-resets         -297 to -225  163 to 199  none              none
+AXI read       -138 to 17    79 to 135   466 to 678        248 to 405
+AXI write      -31 to 80     62 to 141   465 to 673        234 to 333
+host           -141 to -16   78 to 140   627 (tf_ready)    262
+ring           135 to 465    -11 to 58   716 to 785        229 to 275
+scan and test  -132 to 37    54 to 131   448 to 600        226 to 313
+resets         -301 to -213  155 to 201  none              none
 =============  ============  ==========  ================  ===============
 
 Their limits:
 
 - They carry no derates, since OpenSTA leaves derates out of the models it
-  writes. The block's own derates take up to 35.5 ps of an input's setup slack
-  and 30.3 ps of its hold slack at SS (20.8 and 16.9 ps at FF), and up to
-  41.2 ps at an output (24.8 ps at FF). The SoC must keep that much margin on
+  writes. The block's own derates take up to 43.8 ps of an input's setup slack
+  and 34.3 ps of its hold slack at SS (24.7 and 18.0 ps at FF), and up to
+  39.3 ps at an output (23.4 ps at FF). The SoC must keep that much margin on
   the block's ports, or time them flat from the netlist, SPEF and SDC views.
 - They carry no clock uncertainty. The SoC applies its own.
 - An output has one clock-to-output arc per edge, from its latest path. For
   hold at the receiving end, the earliest change in the table above applies.
 - Each port's wire is folded into the pin's capacitance, which makes an output
-  with a long port wire read early, by up to 8.0 ps at rd_rready.
+  with a long port wire read early, by up to 9.5 ps at rd_rready.
 - They are func mode only. scan_en and test_mode have no arcs, and shift-mode
   timing of the scan ports comes from the netlist, SPEF and shift SDC views.
 - The assertion of rst_n and ring_rst_n, which reaches the valid and ready
@@ -272,7 +270,7 @@ Their limits:
 Power
 -----
 
-On the workload at TT the block draws 118.8 mW in run 12, of which 81.2 mW is in
+On the workload at TT the block draws 119.2 mW in run 22, of which 81.3 mW is in
 the ten register files and 1.32 mW is leakage (sign-off, estimate from the
 register files' typical-only view).
 
@@ -282,11 +280,12 @@ Release 1.1
 Release 1.1 adds SLICE_CRC at status addresses 8F to 92 (interface, Status
 registers and Slice signature): the CRC-32 of a slice's write data beats as
 zlib computes it, read with STATUS_SEQ before and after the four bytes. It
-is an ECO on release 1.0's final database, and the plan changes no port,
-pin, pin order, outline, M7 band or supply pin, so a floorplan built on
-release 1.0's LEF stays valid. The 64 new clk scan flops and 32 new ring_clk
-flops join the chains, which become seven clk chains of 2,452 or 2,453 flops
-(chains 4 to 6 hold 2,453) and one ring_clk chain of 833. Release 1.1's
+is planned as an ECO on release 1.0's final database, whose chains hold
+2,443 or 2,444 clk flops, and its layout is deferred while release 1.2
+replaces that database. The plan changes no port, pin, pin order, outline,
+M7 band or supply pin. On release 1.0 the 64 new clk scan flops and 32 new
+ring_clk flops join the chains, which become seven clk chains of 2,452 or
+2,453 flops (chains 4 to 6 hold 2,453) and one ring_clk chain of 833. Release 1.1's
 views come from ``make eco-views`` into ``build/eco/views/``, built and read
 back by the same rules as release 1.0's. They have not been built yet: no
 routed database of release 1.1 has passed sign-off's routing check (run
@@ -297,7 +296,7 @@ known.
 Open items
 ----------
 
-- The registers reach up to 66.5 ps from the mean clock arrival at SS (56.8
-  ps at TT) in run 12, over the project's own budget of 44.4 ps (sign-off's
-  port skew checks pass: 34.5 ps at the port registers).
+- The registers reach up to 73.7 ps from the mean clock arrival at SS (65.5
+  ps at TT) in run 22, over the project's own budget of 44.4 ps (sign-off's
+  port skew checks pass: 36.3 ps at the port registers).
 - Power and IR drop rest on the register files' typical-only view.

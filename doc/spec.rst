@@ -619,7 +619,10 @@ hold delay that setup cannot spare, so a lift may land at most 10 ps
 (clock slew stage) or 15 ps (ECO) before the mean. The bound is 20 ps on the
 router's estimate and 30 ps on the extracted wires, since the estimate read
 the north edge's registers about 27 ps early in run 19 and the ECO sees the
-wires that sign-off reads.
+wires that sign-off reads. Note that the ECO times a lift on its own
+estimate of the new leaf's wire, which can be wrong by tens of ps. In run 22
+a lifted leaf of four tf_data registers read about 12.8 ps early on that
+estimate and 36.3 ps early in sign-off, still within the 44.4 ps bound.
 
 Repair before detailed routing works on the global router's estimate, which
 misjudges two kinds of hold endpoints. We measured every endpoint within 60 ps

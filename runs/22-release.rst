@@ -16,9 +16,9 @@ exits 2, because the own clock report misses the project's own budget of
 1.0. Every other own check passes. ``signoff run
 signoff/moonfish_lsr.toml --release`` on the same build then gave
 **SIGNOFF PASS**, 29 groups, the record's 17 items among them, exit 0, at
-02:45. Its record was run 21's, within 2% of run 22's figures. The
-figures were then recorded from run 22 (``--record``) into
-``runs/signoff.csv``.
+02:45. Its record was run 21's, within 2% of run 22's figures. A third
+sign-off of the same build with ``--record`` (SIGNOFF PASS, 28 groups) then
+wrote run 22's 15 figures into ``runs/signoff.csv``.
 
 Port registers
 --------------
@@ -116,6 +116,7 @@ output fall, against the 10 ps limit). Scan shift passes through all 8
 chains (7 of 2,457 or 2,458 flops, 801 on ring_clk), and the four-state
 reset check, Vt mix, utilization and floorplan check pass.
 
-Not run on this build: the failure tests of the own checks, views, ECO,
-leakage stage and pictures (``make test-*``), which last ran on run 13's
-build.
+After sign-off, ``make test-own-checks test-views test-eco test-leakage
+test-pictures`` ran on run 22's build: all 17 checks failed on their bad
+inputs, as they must. The release 1.1 targets (``eco-*``, ``slice-crc-*``)
+were not run, since that layout is deferred.

@@ -7,52 +7,48 @@ the display controller's slice buffer. It is one flat hard macro in ASAP7 with
 ten SRAM macros, clocked at the panel pixel rate of 1.125 GHz (888 ps, SS
 0.63 V 100 C).
 
-![signal wiring of run 18: M2 to M4 as density, M5 to M7 in colour, M7 bands hatched](runs/routed_layers.png)
+![signal wiring of run 22: M2 to M4 as density, M5 to M7 in colour, M7 bands hatched](runs/routed_layers.png)
 
 The RTL now carries four repairs over release 1.0 (release 1.2 below):
 slices at the corner of the workload set finish within 32,500 cycles, a
 held ring reset no longer puts the reset setup into effect at once,
 discarded prefetches no longer alias the serial of the running pass, and a
 setup that reaches the core in the latch cycle no longer tears the slice.
-Release 1.2's build is run 21: release 1.0's flow with the frozen outline
+Release 1.2 is signed off: run 22, `make signoff` from a clean checkout
+of commit 9072e13, gave SIGNOFF PASS, and `signoff run --release` on that
+build gave SIGNOFF PASS. Its flow is release 1.0's with the frozen outline
 and a mend of the port registers' clock leaves (`flow/port_clock.tcl`), on
-the router's estimate and again in the ECO on the extracted wires. Its
-sign-off verdict is given under Release 1.2 below. Run 19 before it passed
-every group but the port registers' clock arrival (58.8 ps against
-44.4 ps); run 21 reads 30.5 ps. Release 1.0 (run 12, SIGNOFF PASS) stays
-buildable, and `make signoff` at commit 8eb95d5 rebuilds it.
+the router's estimate and again in the ECO on the extracted wires. Release
+1.0 (run 12, SIGNOFF PASS) stays buildable, and `make signoff` at commit
+8eb95d5 rebuilds it.
 
-Figures come from run 21, built at commit 8749b42 from run 19's database up
-to the clock tree's repairs (which in turn took run 18's synthesis of the
-same RTL), and signed off from commit 46884a3 and its successor (same RTL,
-bench and constraints; record [runs/19-port-skew.rst](runs/19-port-skew.rst),
-table in [runs/](runs/runs.rst)), except where a row names another run.
-The picture is run 18's; run 21's die is 7 sites narrower and one row
-lower.
+Figures and the picture come from run 22 (record
+[runs/22-release.rst](runs/22-release.rst), table in [runs/](runs/runs.rst)),
+except where a row names another run.
 
 | target (the specification's) | measured | from |
 |---|---|---|
-| core clock 888 ps at SS, setup | met: WNS +10.6 ps at SS, TT +97.9 ps, FF +141.8 ps | run 21, sign-off |
-| hold at every corner (8 ps of uncertainty) | met: +3.2 ps at FF, +16.9 ps at TT, +28.9 ps at SS | run 21, sign-off |
-| ring clock 10 ns, asynchronous | met with over 4.8 ns of margin | run 21, sign-off |
-| modes func and shift | both timed at SS, TT and FF; shift setup +4.88 ns, shift hold +3.2 ps at FF | run 21, sign-off |
-| full scan and clock gating | 18,004 scan flops in 8 chains (7 x 2,457 or 2,458 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the final netlist | run 21, own check |
-| port budgets (445, 355, 490, 4000 ps) | met: in the SDC with `at_mean_arrival`; port registers within 30.5 ps of their mean clock arrival at SS (22.9 at TT, 19.6 at FF) against 44.4 ps (run 19: 58.8 ps) | run 21, sign-off |
-| outline 1.5:1, 52% starting utilization | met: die 219.942 x 146.610 um (32,246 um2, the frozen outline), 52.1% at floorplan, 59.5% final | run 21 |
-| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI and on the routed layout | run 21, own check |
-| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,442 tracks (33.5%), no signal wire in a band | run 21, own check |
-| M1 to M7 signals, M8 and M9 power | signal wires on M2 to M7, zero router violations; grid to M9 | run 21, sign-off |
-| Vt mix: SLVT at most 25%, RVT at least 35% | met: SLVT 0.5%, LVT 4.6%, RVT 94.9% after leakage recovery | run 21, own check |
-| leakage at TT, first closed and final database | not run on release 1.2; release 1.0: cell leakage 125.4 to 27.0 uW (with the SRAMs 1,414.4 to 1,316.0 uW, estimate) | run 12, `make leakage-report` |
-| static IR drop within 3% per rail | met: 2.96% on VDD and 2.97% on VSS at the staging SRAMs (estimate: each SRAM counts 8.2 mW) | run 21, sign-off |
-| power | 119.2 mW on the workload at TT (estimate, typical-only SRAM views) | run 21, sign-off |
-| slice within 32,500 cycles on the workload set | 31,190 at the planned read latency of 128 cycles, the corner of the set with sets sent ahead and kept included | run 21, sign-off's bench |
-| slice start to first filtered pixel at most 26 cycles | 25 | run 21, sign-off's bench |
-| about 50,000 cells (limit file: 100,000, the corrected plan) | 93,920 synthesized, 18,008 flops, 13,281.4 um2 of cells; by unit in the specification (Physical design, Size by unit) | run 18's synthesis, which runs 19 and 21 took |
-| sign-off | see Release 1.2 below; coverage 99.5% of lines, 98.8% of branches; mutants 90%, control 95% | run 21 |
-| project's own clock budget: every register within 5% of the period of the mean arrival | misses: 77.5 ps from the mean at SS (63.8 at TT, 62.1 at FF) against 44.4 ps; release 1.0: 66.5 ps after three attempts; not a target of the specification | run 21, own clock report |
+| core clock 888 ps at SS, setup | met: WNS +7.7 ps at SS, TT +104.5 ps, FF +151.0 ps | run 22, sign-off |
+| hold at every corner (8 ps of uncertainty) | met: +4.0 ps at FF, +15.7 ps at TT, +27.8 ps at SS | run 22, sign-off |
+| ring clock 10 ns, asynchronous | met with over 4.8 ns of margin | run 22, sign-off |
+| modes func and shift | both timed at SS, TT and FF; shift setup +4.88 ns, shift hold +4.0 ps at FF | run 22, sign-off |
+| full scan and clock gating | 18,004 scan flops in 8 chains (7 x 2,457 or 2,458 on clk, 801 on ring_clk); scan shift simulation passes through every chain on the final netlist | run 22, own check |
+| port budgets (445, 355, 490, 4000 ps) | met: in the SDC with `at_mean_arrival`; port registers within 36.3 ps of their mean clock arrival at SS (27.8 at TT, 22.8 at FF) against 44.4 ps | run 22, sign-off |
+| outline 1.5:1, 52% starting utilization | met: die 219.942 x 146.610 um (32,246 um2, the frozen outline), 52.1% at floorplan, 59.5% final | run 22 |
+| pin sides (read west, write east, transforms north, ring south) | held by `scripts/check_floorplan.tcl` in CI and on the routed layout | run 22, own check |
+| one third of M7 tracks free for the SoC buses | 12 bands, 1,152 of 3,437 tracks (33.5%), no signal wire in a band | run 22, own check |
+| M1 to M7 signals, M8 and M9 power | signal wires on M2 to M7, zero router violations; grid to M9 | run 22, sign-off |
+| Vt mix: SLVT at most 25%, RVT at least 35% | met: SLVT 0.6%, LVT 4.5%, RVT 94.9% after leakage recovery | run 22, own check |
+| leakage at TT, first closed and final database | cell leakage 137.4 uW on the first closed database, 28.1 uW final (with the SRAMs 1,426.4 and 1,317.1 uW, estimate); cell shares in the run record | run 22, `make leakage-report` |
+| static IR drop within 3% per rail | met: 2.96% on VDD and 2.97% on VSS at the staging SRAMs (estimate: each SRAM counts 8.2 mW) | run 22, sign-off |
+| power | 119.2 mW on the workload at TT (estimate, typical-only SRAM views) | run 22, sign-off |
+| slice within 32,500 cycles on the workload set | 31,190 at the planned read latency of 128 cycles, the corner of the set with sets sent ahead and kept included | run 22, sign-off's bench |
+| slice start to first filtered pixel at most 26 cycles | 25 | run 22, sign-off's bench |
+| about 50,000 cells (limit file: 100,000, the corrected plan) | 93,920 synthesized, 18,008 flops, 13,281.4 um2 of cells; by unit in the specification (Physical design, Size by unit) | run 22's synthesis (the same as run 18's) |
+| sign-off | SIGNOFF PASS, 29 groups, and SIGNOFF PASS with `--release`; coverage 99.5% of lines, 98.8% of branches; mutants 90%, control 95% | run 22 |
+| project's own clock budget: every register within 5% of the period of the mean arrival | misses: 73.7 ps from the mean at SS (65.5 at TT, 62.0 at FF) against 44.4 ps; release 1.0: 66.5 ps after three attempts; not a target of the specification | run 22, own clock report |
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 - RTL: the four repairs, each with a bench case that fails on release
   1.0's RTL (commit 8eb95d5) and passes now: the workload case's corner
@@ -62,42 +58,35 @@ lower.
   rules as they now are (specification, interface, integration and
   verification notes).
 - Build: a new run of the release flow, not an ECO, because the freeing
-  change reaches the lanes and the fetcher. Run 18 (`make -j2 gds views`
-  from a clean checkout of 56033bc, 2 h 39 min) and its sign-off and own
-  checks: SIGNOFF FAIL on the three items above, which stand in
-  `signoff/pending`; `runs/signoff.csv` keeps release 1.0's record.
-- Fix: `flow/floorplan.tcl` keeps the frozen outline (commit 975f9ed),
-  which gives release 1.0's die and grid again. Run 19 (975f9ed, from run
-  18's synthesis; sign-off and own checks at 975f9ed) passes the die area
-  goal and the drop, and fails only the port registers' clock arrival:
-  the tf_data registers along the north edge hang on long leaves below a
-  slow branch of the register tree, and the router's estimate reads them
-  about 27 ps earlier than the extracted wires do.
-- Fix: `flow/port_clock.tcl` (commits 5c47200, 8749b42 and 1994af4) moves
-  late port registers to an on-time leaf nearby, drives their leaf one
-  level higher up, or gives them a leaf of their own, in the clock slew
-  stage on the router's estimate and in the ECO on the extracted wires
-  (specification, Physical design). On run 19's routed database the ECO's step
-  lifted five leaves of tf_data registers from +44 to +64 ps to about -8 to
-  +12 ps on its estimate, and the ECO's repair still closed at +7.0 ps
-  setup and +3.0 ps hold on its estimate (that session alone, not routed
-  or extracted). Run 20 (5c47200) was stopped on a wrong
-  diagnosis. Run 21 (8749b42, from run 19's database up to the tree's
-  repairs) is the first build with both steps; its clock slew stage also
-  left two unloaded leaf buffers, which 1994af4 no longer makes. Its state
-  is in the run record.
-- Run 21 (record above): port registers within 30.5 ps at SS, setup
-  +10.6 ps, hold +3.2 ps, drop 2.97%, die 32,246 um2. Sign-off from
-  commit 46884a3 failed on one item alone, the pending row of the port
-  skew under which nothing failed any more; with the row removed, sign-off
-  from the same build gave **SIGNOFF PASS** (28 groups; not applicable: frozen, antenna, rebuilt, levels, faults, record). Own checks pass except the clock
-  report (77.5 ps against the project's own 44.4 ps, `signoff/pending`).
-- Not done: `make signoff` from a clean checkout of the head of main,
-  whose flow no longer makes run 21's two unloaded leaf buffers, and
-  `signoff run --release`; `runs/signoff.csv` now holds run 21's record from that sign-off (`--record`).
+  change reaches the lanes and the fetcher. The flow keeps release 1.0's
+  outline (`flow/floorplan.tcl`, commit 975f9ed) and mends late port
+  registers' clock leaves in the clock slew stage and in the ECO
+  (`flow/port_clock.tcl`, commits 5c47200, 8749b42 and 1994af4;
+  specification, Physical design). Runs 18 to 21 led there: run 18 failed
+  on die area, drop and port skew, run 19 on port skew alone (58.8 ps),
+  run 20 was stopped, and run 21 passed sign-off from a database partly
+  built by earlier commits ([runs/18-repairs.rst](runs/18-repairs.rst),
+  [runs/19-port-skew.rst](runs/19-port-skew.rst)).
+- Release build: run 22, `make -j2 signoff` from a clean checkout of
+  commit 9072e13 with an empty build folder, on a replaced machine (flow
+  to GDS and views 2 h 29 min). Sign-off: **SIGNOFF PASS**, 29 groups (not
+  applicable: frozen, antenna, rebuilt, levels, faults). Own checks pass
+  except the clock report (73.7 ps from the mean at SS against the
+  project's own 44.4 ps, `signoff/pending`), so the make target exits 2,
+  as release 1.0's did.
+- `signoff run signoff/moonfish_lsr.toml --release` on run 22's build:
+  **SIGNOFF PASS**, 29 groups, the record's 17 items among them (against
+  run 21's record), exit 0, at 02:45 on 2026-12-25. Its report stayed in
+  that build's folder, which is not kept. `runs/signoff.csv` then took run
+  22's figures (`--record`).
+- Hand-off views from run 22's final database, each read back (integration
+  notes): LEF equal to the die with 624 pins and the 12 M7 bands open, SS
+  and FF Liberty within 9.1 and 9.5 ps of the block's own port timing, SDC
+  of both modes read without a warning, netlist, SPEF per corner, GDS.
+- Leakage, first closed database against the final one, and the Vt shares:
+  in [runs/22-release.rst](runs/22-release.rst).
 - CI: `.ci/run` on a clean clone of commit 1994af4 with an empty home
-  folder passed in 20.6 minutes (9 of 9 steps), beside run 21's detailed
-  routing.
+  folder passed in 20.6 minutes (9 of 9 steps).
 
 ## Release 1.0
 
@@ -264,17 +253,17 @@ routing takes 12 threads and more than 30 GB of memory.
 
 ## Open
 
-- Release 1.2: run 21's sign-off gave **SIGNOFF PASS** (28 groups; not applicable: frozen, antenna, rebuilt, levels, faults, record), but no clean
-  `make signoff` of the head of main and no `signoff run --release` has
-  run on it. Run 21 is a build of commit 8749b42 and carries two clock
-  leaf buffers that drive nothing; the flow at 1994af4 no longer makes
-  them, so the head of main builds a database that has not been judged.
+- Port register mend: the ECO lifts a late leaf one level on its own
+  estimate, which can overshoot on the extracted wires. On run 22 it moved
+  four tf_data registers from +32.0 ps to about -12.8 ps on its estimate,
+  and sign-off read them 36.3 ps early, the block's worst port register
+  (bound 44.4 ps). The ECO makes no second reading on its extracted result.
 - Leakage recovery on run 19 took back its whole first round (27,651
   cells): after slew and capacitance misses, one output (rd_rready, behind
   the core reset synchronizer) read 0.06 ps under its starting slack with
   no swapped cell near its path, and the stage took back that path's whole
-  fan-in cone. Run 19 ended at 66.9% RVT against run 18's 94.7%; run 21
-  kept its first round (94.9%). The stage's fallback is unchanged.
+  fan-in cone. Run 19 ended at 66.9% RVT against run 18's 94.7%; runs 21
+  and 22 kept their first round (94.9%). The stage's fallback is unchanged.
 - Release 1.1: its layout is deferred (above). No database of it has
   passed sign-off's routing check: run 15 failed it on held wires over new
   cells, run 16 on six shorts of held nets to new wires that the router
@@ -287,8 +276,9 @@ routing takes 12 threads and more than 30 GB of memory.
   reset's release (u_status_cdc's copy after ring_rst_n). Sign-off's bench
   build keeps the hardware order, and in hardware it is a hold path that
   static timing covers; the verification notes give the probe.
-- Clock tree: registers reach 105.8 ps from the mean arrival at SS on run
-  19's routed layout (run 18: 95.2) and 66.5 ps on run 12's (56.8 at TT, 51.3 at FF; run 11: 65.1 at SS) against the project's own
+- Clock tree: registers reach 73.7 ps from the mean arrival at SS on run
+  22's routed layout (65.5 at TT, 62.0 at FF; run 19: 105.8) and 66.5 ps
+  on run 12's (56.8 at TT, 51.3 at FF; run 11: 65.1 at SS) against the project's own
   budget of 44.4 ps. Three attempts missed: repeaters for split leaf
   buffers, copies of the scattered clock gates and trimming the tree
   builder's delay buffers (runs/10-clock-slew.rst, runs/11-hold-margins.rst).
@@ -297,8 +287,8 @@ routing takes 12 threads and more than 30 GB of memory.
   late registers under the ungated tree have no delay buffer above them.
   The row stands in `signoff/pending`; sign-off's own clock checks pass.
 - Hand-off views: the Liberty models carry no derates, since OpenSTA writes
-  none: the block's derates take up to 41.2 ps at a port at SS (integration
-  notes, Timing models).
+  none: the block's derates take up to 43.8 ps at a port at SS on run 22
+  (integration notes, Timing models).
 - ECO stage: it makes no second pass on its own extracted result. On run
   11's and run 12's routed database its repair read +3.0 ps of hold at FF
   on its estimate and -0.11 ps once extracted, at one scan input; the setup
@@ -312,9 +302,9 @@ routing takes 12 threads and more than 30 GB of memory.
   repair put two HB4xp67 cells on some of them, and such paths are the
   worst at SS (run 11: +5.0 ps after the setup recovery; run 12's sign-off:
   +7.5 ps; run 10 had +10.1 ps).
-- Detailed routing takes 2.6 to 3.1 hours and up to 38.4 GB on 12 threads
-  (run 12: 2 h 40 min, 38.1 GB; run 13, on a faster machine: 55 minutes,
-  37.6 GB):
+- Detailed routing takes from 55 minutes to 3.1 hours, by machine, and up
+  to 38.4 GB on 12 threads (run 12: 2 h 40 min, 38.1 GB; run 13: 55
+  minutes, 37.6 GB; run 22: 1 h 14 min, 38.1 GB):
   its first three iterations reroute the whole die, and two thirds of the
   first pass's violations are end-of-line keep-outs on M2 at pin access
   (runs/11-hold-margins.rst).
@@ -338,8 +328,9 @@ routing takes 12 threads and more than 30 GB of memory.
 - `make -j2 signoff` once ran Yosys twice in one folder (ORFS's rule for
   its two synthesis outputs is not grouped); ORFS's own make now gets one
   job. The failure tests of the own checks, the leakage stage, the views,
-  the ECO and the pictures ran on run 13's build (17 checks, each failing on
-  its bad input), not on run 12's, which run 13 repeats figure for figure.
+  the ECO and the pictures ran on run 22's build (17 checks, each failing on
+  its bad input); for release 1.0 they ran on run 13's build, not on run
+  12's, which run 13 repeats figure for figure.
 - The final stage's own output timing reads 14 to 15 ps earlier arrivals
   at output ports than OpenSTA on the netlist with the same SPEF (tf_ready,
   rd_rready on run 10); sign-off's figures are unaffected.
