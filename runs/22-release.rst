@@ -18,7 +18,9 @@ signoff/moonfish_lsr.toml --release`` on the same build then gave
 **SIGNOFF PASS**, 29 groups, the record's 17 items among them, exit 0, at
 02:45. Its record was run 21's, within 2% of run 22's figures. A third
 sign-off of the same build with ``--record`` (SIGNOFF PASS, 28 groups) then
-wrote run 22's 15 figures into ``runs/signoff.csv``.
+wrote run 22's 15 figures into ``runs/signoff.csv``, and ``--release`` from
+commit 3efb42b, which holds that record, gave SIGNOFF PASS, 29 groups, exit
+0.
 
 Port registers
 --------------

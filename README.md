@@ -76,17 +76,19 @@ except where a row names another run.
   as release 1.0's did.
 - `signoff run signoff/moonfish_lsr.toml --release` on run 22's build:
   **SIGNOFF PASS**, 29 groups, the record's 17 items among them (against
-  run 21's record), exit 0, at 02:45 on 2026-12-25. Its report stayed in
-  that build's folder, which is not kept. `runs/signoff.csv` then took run
-  22's figures (`--record`).
+  run 21's record), exit 0, at 02:45 on 2026-12-25. `runs/signoff.csv`
+  then took run 22's figures (`--record`), and `--release` from commit
+  3efb42b, which holds them, on the same build gave **SIGNOFF PASS**, 29
+  groups, exit 0, at 03:30. The reports stayed in that build's folder,
+  which is not kept.
 - Hand-off views from run 22's final database, each read back (integration
   notes): LEF equal to the die with 624 pins and the 12 M7 bands open, SS
   and FF Liberty within 9.1 and 9.5 ps of the block's own port timing, SDC
   of both modes read without a warning, netlist, SPEF per corner, GDS.
 - Leakage, first closed database against the final one, and the Vt shares:
   in [runs/22-release.rst](runs/22-release.rst).
-- CI: `.ci/run` on a clean clone of commit 1994af4 with an empty home
-  folder passed in 20.6 minutes (9 of 9 steps).
+- CI: `.ci/run` on a clean clone of commit 3efb42b with an empty home
+  folder passed in 17.5 minutes (9 of 9 steps).
 
 ## Release 1.0
 
