@@ -472,6 +472,28 @@ def edges_poses(step, slice_index):
     return poses[step]
 
 
+def saturating_words(layer, slice_index):
+    """A projective pose at w = 0.2 whose u runs from 129,500 texels at x = 0 to
+    past 2^17 (the 24-bit limit of u6) before x = 1856, so that points 1856 and
+    1919 saturate while every other rule would pass: u grows, v grows down the
+    sides, the edges are level, each end's pairs fit the ring (the clamped end
+    needs two), and the group range lies wholly beside the layer."""
+    pose = Pose(scale=1.0, centre=(129_500.0, 1000.0), anchor=(0.0, 8 * slice_index + 3.5))
+    return layer_words(layer, pose_codes(pose, slice_index, factor=0.2))
+
+
+def plan_unsaturated(result, number):
+    """The pass's plan with the saturation rule left out: points clamped as
+    before but never counted as saturated."""
+    saturating = lsr.footprint_point
+    try:
+        lsr.footprint_point = lambda *arguments: saturating(*arguments)[:2] + (False,)
+        return lsr.plan_pass(result.latch.coefficients[number], result.setup.layers[number],
+                             result.setup.wmin, False)
+    finally:
+        lsr.footprint_point = saturating
+
+
 def case_edges(case):
     first = 100
     setups = edges_setups()
@@ -483,9 +505,23 @@ def case_edges(case):
         case.slice(first + step)
         case.wait_done()
 
+    # layer 1 saturates; the others as in the slice before
+    index = first + 2
+    words = set_words(edges_poses(1, index), index)
+    words[9:18] = saturating_words(1, index)
+    case.tf_words(words)
+    case.slice(index)
+    case.wait_done()
+
     reasons = [outcome.plan.reason for outcome in case.model.slices[0].passes]
     require(reasons == ["", "ring", "W below WMIN", ""], f"edges: {describe(case.model.slices[0])}")
     require(served(case.model.slices[1]), f"edges: {describe(case.model.slices[1])}")
+    saturating = case.model.slices[2]
+    reasons = [outcome.plan.reason for outcome in saturating.passes]
+    require(reasons == ["", "point saturates", "", ""], f"edges: {describe(saturating)}")
+    unsaturated = plan_unsaturated(saturating, 1)
+    require(unsaturated.served and unsaturated.empty,
+            f"edges: saturating pass without the rule: served {unsaturated.served} ({unsaturated.reason})")
     margin = case.model.slices[1].passes[1]
     top_row = margin.plan.points[0, 0][1] >> 6
     above = pixels_above(case.model.slices[1], 1, top_row)
