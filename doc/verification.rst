@@ -19,8 +19,9 @@ run (plusargs)            what it covers
 ``+case=conflicts``       strong perspective and scales and rolls outside the
                           workload set that split pixel pairs on bank conflicts
 ``+case=edges``           layers smaller than the pass, passes rejected by the ring
-                          rule and by W, corners beyond the 12.6 range, scale 1.7 at
-                          roll 10, a top edge just below a source row
+                          rule, by W and by a saturated point, corners beyond the
+                          12.6 range, scale 1.7 at roll 10, a top edge just below
+                          a source row
 ``+case=backpressure``    read latency 128 with random AR and R stalls and random
                           AW, W and B back-pressure, then SLVERR on some reads and
                           on every write response
@@ -57,6 +58,17 @@ with the model as usual. At w = 1/1024 the products U x R and V x R are shifted
 by only 16 bits, so their low bits decide the 1/64 step of some pixels. The
 floor's passes are rejected by the ring rule in the first three slices, and in
 the last slice its W of 35 sets bit 29 of the W term in a served pass.
+
+In slice 102 of ``edges`` layer 1 is projective at w = 0.2 with u running
+from 129,500 texels at x = 0, so u6 leaves its 24 bits before x = 1856, and
+points 1856 and 1919 saturate on both lines. Every other service rule would
+pass that pass: u grows along both lines, v grows down both sides, the edges
+are level, the clamped end needs two pairs of the ring and the left end five,
+and the group range lies wholly beside the layer, so the pass would be served
+with nothing to fetch. The saturation rule alone rejects it, and the generator
+requires both the rejection and that the same pass without the rule is served
+and empty. The pixels are transparent black either way; LAYER_REJECT bit 1 of
+the slice's status tells the two apart.
 
 The corner slices of ``workload`` (indices 160 to 164) put every pass at a local
 scale of 1.085 to 1.1 and a roll of 9.5 to 10 degrees, with u(0, 0) within 40
@@ -98,7 +110,7 @@ the block is idle, so a slice on the committed image must evaluate and fetch
 pass 0 again.
 
 Every run also receives ``+period_ns=0.888``, the clk period. The ten runs
-together simulate about 1.74 ms (see Run time).
+together simulate about 1.77 ms (see Run time).
 
 Figures
 ~~~~~~~
@@ -368,8 +380,11 @@ Results
 The figures below come from two sign-off runs of commit 34e8098 on a shared
 machine, one of the groups lock, design and bench, and one of lock, design,
 bench, coverage and mutants with ``-j 4``. Every group passed in both, and all
-ten runs printed BENCH PASS. The per-slice figures and run times are those of
-the first run.
+ten runs printed BENCH PASS. The per-slice figures are those of the first run.
+Commit 1b81171 added slice 102 to ``edges`` and changed no other case. Its run
+of lock, design, bench, coverage and mutants with ``-j 4`` passed every group,
+all ten runs printed BENCH PASS, and the figures of ``workload`` came out as
+below. Run time, coverage and mutants give that run's figures.
 
 Workload at the planned read latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,27 +425,32 @@ matched one list in full.
 Run time
 ~~~~~~~~
 
-The ten runs used 17.7 s of CPU time together (rtl_simulation_s), and the bench
-group took 16.5 s. In the second run, on a loaded machine, the bench group took
-51 s, coverage 52 s and mutants 930 s.
+On commit 1b81171 the ten runs used 20.8 s of CPU time together
+(rtl_simulation_s), under the 40 s that sign-off allows. The bench group took
+61 s, coverage 58 s and mutants 943 s, beside a run of the patched bench's
+groups with ``-j 4`` (Release 1.1, Coverage and mutants). On commit 34e8098,
+before slice 102, the runs used 17.7 s and the bench group 16.5 s on an idle
+machine.
 
 ============  =========  ========
 run           simulated  CPU time
 ============  =========  ========
-workload      265 us     2.7 s
-conflicts     81 us      0.8 s
-edges         67 us      0.7 s
+workload      265 us     2.5 s
+conflicts     81 us      1.0 s
+edges         95 us      1.8 s
 backpressure  64 us      0.7 s
 reset_core    69 us      0.7 s
 reset_ring    213 us     2.1 s
-ring          71 us      0.7 s
-tf_protocol   261 us     2.7 s
-homogeneous   231 us     2.4 s
-setup_race    418 us     4.2 s
+ring          71 us      1.0 s
+tf_protocol   261 us     2.6 s
+homogeneous   231 us     3.3 s
+setup_race    418 us     5.3 s
 ============  =========  ========
 
 Coverage
 ~~~~~~~~
+
+Commit 1b81171 reached the same lines and branches as commit 34e8098.
 
 ========  ===============  =====  ===
 measure   reached          score  bar
@@ -452,7 +472,8 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and a
 mutant is caught when one of the ten runs fails or hangs. It replaces a mutant
-that it proves equivalent.
+that it proves equivalent. Commit 1b81171 gave the same scores and the same
+four survivors as commit 34e8098.
 
 ========================  ==============  ========  ========  =====  ==========
 draw                      caught          proved    survived  score  bar
@@ -514,6 +535,37 @@ on x and is linear in y, so the service rule that u grows along lines 0 and 7
 makes u grow along every line. Lane 1's pixel lies one column to the right of
 lane 0's on line 0, and the margin of 8/64 texel exceeds the reciprocal's
 error, so its group is not below lane 0's value either.
+
+Faults outside the draw
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One fault that the draw does not place went through every run until commit
+1b81171: the footprint unit's saturation flag never set (the statement
+``saturated <= 1'b1`` of lsr_footprint.sv, line 537, removed). A pass with a
+saturated point is then judged on its clamped points, and a bench case showed
+it only if some other rule did not reject the pass as well. Slice 102 of
+``edges`` (described after the table of runs at the top) has such a pass. We
+built the bench by the commands of Running the bench, once on the RTL and once
+on a copy with the statement removed. On the RTL ``edges`` printed BENCH PASS
+(sign-off's bench ran all ten runs on the RTL, see Results). On the copy we
+ran all ten: the nine other runs printed BENCH PASS, and ``edges`` failed at
+the status read of slice 102:
+
+``BENCH FAIL status register 81 reads 00, expected 02 (status line 2, slice
+index 102)``
+
+The copy served the pass with nothing to fetch, so its pixels were the
+transparent black of a rejected pass and only LAYER_REJECT differed. The
+generator's two checks on slice 102 fail on bad poses, in scratch copies of
+the generator that are not kept: with u starting at 120,000 texels no point
+saturates and the pass is served, and at a horizontal stretch of 4.5 the
+pass without the saturation rule would be rejected by the ring rule.
+
+The saturation rule has two terms: a point whose u6 or v6 leaves 24 bits,
+and a point with W <= 0 on a projective layer. Slice 102 shows the first.
+The second is not shown on its own by any case: it decides a pass alone only
+when W is exactly 0 at a corner with WMIN set to 0, since otherwise the W
+check at the corners rejects the pass first.
 
 Release 1.1
 -----------
@@ -797,7 +849,15 @@ setup_race    14           14          0            422 us     5.2 s
 signature     4            4           0            133 us     1.6 s
 ============  ===========  ==========  ===========  =========  ========
 
-Release 1.0's bench group on the same commit took 23 s with 19.8 s of CPU
+Commit 1b81171 added slice 102 to ``edges``, and the patched bench on it
+(``make eco-source``, then lock, design, bench, coverage and mutants with
+``-j 4``) printed BENCH PASS in all eleven runs. ``edges`` read SLICE_CRC of
+three slices, each with one torn read repeated and no early read, and
+simulated 96 us in 1.1 s of CPU time. Every other run read the slices that
+the table gives. The eleven runs used 26.1 s of CPU time together, and the
+bench group took 45 s beside the release bench's run.
+
+Release 1.0's bench group on commit be3cd6e took 23 s with 19.8 s of CPU
 time for its ten runs, which simulate up to 4 us less each than the patched
 ones. In ``reset_ring`` slice 121 is the one slice without a snapshot, as
 expected. In ``setup_race`` slices 50, 51, 57 and 58 ran on the earlier setup
@@ -847,6 +907,9 @@ branches                  682 of 690                                     98.8%  
 mutants, all modules      27 of 30 caught            2         3         90%    85%
 mutants, control logic    19 of 20 caught            1         1         95%    70%
 ========================  =========================  ========  ========  =====  =====
+
+On commit 1b81171 the same run gave the same counts and the same four
+survivors, with coverage taking 75 s and mutants 962 s.
 
 The survivors are mutants 13, 20, 31 and 107, the same four as in release 1.0
 (see Mutants above), and the draw places no mutant in crc_q. The lines and

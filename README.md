@@ -90,6 +90,20 @@ except where a row names another run.
 - CI: `.ci/run` on a clean clone of commit 3efb42b with an empty home
   folder passed in 17.5 minutes (9 of 9 steps).
 
+## Since release 1.2
+
+- Bench: `edges` gained slice 102, whose layer-1 pass only the saturation
+  rule rejects (u6 leaves 24 bits at points 1856 and 1919, and every other
+  service rule would pass). Until then the footprint unit's saturation
+  flag could be removed (lsr_footprint.sv, line 537) with every run still
+  passing; that copy of the RTL now fails `edges` at the status read of
+  slice 102 (verification notes, Faults outside the draw). The RTL is
+  unchanged, so release 1.2's build and figures stand. On commit 1b81171
+  sign-off's lock, design, bench, coverage and mutants groups passed, with
+  the same coverage (99.5% of lines, 98.8% of branches) and the same four
+  survivors; the patched bench of release 1.1 passed its eleven runs with
+  the same scores.
+
 ## Release 1.0
 
 - Build: run 12, `make -j2 signoff` on a clean clone of commit 9e39dd0,
@@ -319,6 +333,11 @@ routing takes 12 threads and more than 30 GB of memory.
   all-ones or random start values when simulated by hand on release 1.0's
   RTL (not repeated on the repaired RTL), and the verification notes give
   the reason for each; no test can catch them at the ports.
+- Saturation rule: its second term, a point with W <= 0 on a projective
+  layer, is not shown on its own by any case. It decides a pass alone only
+  when W is exactly 0 at a corner with WMIN set to 0; otherwise the corner
+  W check rejects the pass first. The first term (u6 or v6 beyond 24 bits)
+  is shown by slice 102 of `edges`.
 - Throughput: a slice on kept sets is not prefetched, so pass 0 is fetched
   after the latch (about 200 fetch stalls, 31,190 cycles at most, first
   pixel at 255 cycles); the first-pixel bound holds only with texels
