@@ -102,7 +102,8 @@ except where a row names another run.
   sign-off's lock, design, bench, coverage and mutants groups passed, with
   the same coverage (99.5% of lines, 98.8% of branches) and the same four
   survivors; the patched bench of release 1.1 passed its eleven runs with
-  the same scores.
+  the same scores. `.ci/run` on a clean clone of commit 2183b00 with an
+  empty home folder passed 9 of 9 steps in 12.2 minutes.
 
 ## Release 1.0
 
